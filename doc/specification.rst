@@ -1,0 +1,401 @@
+Toulon-TRT specification
+========================
+
+Toulon-TRT is a single-program H.264 transrater for mobile TV
+remultiplexers. It takes one MPEG-2 transport stream on its west pads,
+passes every PID except one H.264 video PID unchanged, lowers the rate of
+that PID and sends the result from its east pads. It handles progressive
+CAVLC streams. The chip is built in IHP SG13G2 with eight single-port SRAMs
+and a ring of 50 pads, and its core runs at 120 MHz.
+
+The ports, the register map and the transfer rules seen from outside are
+given in the interface document. The boundaries between the units, the
+memory word layouts, the token format and the arithmetic of rate control
+are given in the chapter "Unit interfaces and formats". The reference
+model (``model/``) implements this specification, and its own chapter
+lists the decisions taken where this text is silent.
+
+Function
+--------
+
+The video path works on one macroblock at a time. The input side rebuilds
+each macroblock's syntax and vectors exactly as the encoder made them.
+Rate control then decides whether the residual of the macroblock is kept,
+and the output side writes the macroblock again against the output
+stream's own neighbours. Rate falls in three ways:
+
+- the residual of inter macroblocks of P slices is dropped,
+- P macroblocks whose vector lies close to the output skip predictor
+  become P_Skip,
+- non-reference pictures are dropped whole when the rate-control buffer is
+  full.
+
+I and P slices are re-encoded. B slices, and every slice that the chip
+does not re-encode (CABAC, 8x8 transform, field coding, pictures wider
+than 1,280 samples), are passed byte for byte, or dropped whole with their
+access unit. Every other NAL unit is passed unchanged.
+
+Skip rule
+~~~~~~~~~
+
+A coded macroblock may become P_Skip only if it is P_L0_16x16 with refIdx
+0, rate control drops its residual, and each component of its vector lies
+within SKIP_DISTANCE quarter samples of the output skip predictor. Because
+output neighbours change, every macroblock that is P_Skip in the input is
+tested again against the output skip predictor. If its input vector is
+within the distance it stays skipped, otherwise it is written as
+P_L0_16x16, refIdx 0, with mvd against the output 16x16 predictor and
+coded_block_pattern 0. In both tests the input vector and the output skip
+predictor must also agree on colZeroFlag (both components within -1..1, or
+not), so that spatial direct prediction in B slices that use the picture
+as a reference is unchanged. The output vector and refIdx of each
+macroblock, not the input's, go into the output rows. mb_qp_delta is
+recomputed for the next macroblock that carries residual, modulo 52 into
+the range -26 to 25.
+
+Rate control
+~~~~~~~~~~~~
+
+Rate control keeps a virtual output buffer whose fullness counts output
+bits against the input bits scaled by RATE_RATIO/256. It is updated in
+stream order, never on time, so the output is a function of the input
+stream and the registers alone. The residual of an inter macroblock is
+dropped while the fullness exceeds RESIDUAL_LEVEL bits. A non-reference
+access unit is dropped whole while it exceeds PICTURE_LEVEL bits, read when
+the unit's first slice header has been parsed and every earlier unit has
+been re-encoded.
+
+Picture drop
+~~~~~~~~~~~~
+
+The parser reads ahead from the start of each access unit to its first
+slice header before it forwards or drops the unit, so that the AUD, SEI and
+PES header of a dropped picture leave with it. The read-ahead stops after
+2,048 bytes, half of the input FIFO, and the unit is then forwarded; a
+longer prefix (a large user-data SEI) therefore never stalls the parser.
+A PES header belongs to the first access unit that starts after it.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Unit
+     - Group
+     - Job
+   * - ts_input
+     - 0
+     - Samples the TS pins on ts_in_clk, checks sync, frames packets and
+       crosses bytes to the core through an asynchronous FIFO with Gray
+       pointers.
+   * - ts_demux
+     - 0
+     - Reads TS headers, selects the video PID, strips PES headers into
+       in-band records, turns PCR-bearing adaptation fields into
+       adaptation-only packets and sends every other packet to the output
+       buffer unchanged.
+   * - nal_parser
+     - 0
+     - Owns the input FIFO, finds start codes, removes emulation
+       prevention, decodes parameter sets and slice headers, decides per
+       access unit and holds the bit window.
+   * - syntax_decoder
+     - 1
+     - Decodes the macroblock layer and the CAVLC residual and writes
+       tokens to the coefficient buffer.
+   * - mv_predictor
+     - 2
+     - Rebuilds the input vectors and derives the output predictors, the
+       skip decision and the output mvd.
+   * - rate_control
+     - 2
+     - Keeps the virtual buffer and decides residual and picture drops.
+   * - cavlc_encoder
+     - 3
+     - Rewrites the macroblock layer with nC from the output neighbours and
+       reinserts emulation prevention.
+   * - ts_packetizer
+     - 3
+     - Packs the new elementary stream into TS packets behind their PES
+       headers, merges passed packets and drives the output pins.
+   * - spi_regs
+     - 2
+     - SPI slave and the registers, in the core domain.
+   * - clock_reset
+     - 2
+     - Group clock gates, shift sequencer, test clock muxes and reset
+       synchronizers.
+
+The macroblock pipeline has two stages joined by the coefficient-token
+buffer. While the syntax decoder and the input side of the predictor work
+on macroblock n, the encoder and the output side work on macroblock n-1.
+The decoder takes one macroblock-layer syntax element per cycle from the
+bit window. Every macroblock-layer code is at most 32 bits (mvd 31,
+CAVLC levels 32 with level_prefix 17, coeff_token 16), so one window of
+BIT_WINDOW bits holds the next code. Header codes can be longer (idr_pic_id
+65535 takes 33 bits, offset_for_non_ref_pic of -2^31 takes 65), so an
+Exp-Golomb code longer than the window is decoded in two steps: the zero
+prefix is counted and dropped, the window is refilled and the suffix is
+read. BIT_WINDOW is 48 by default and may be set from 32 to 64; function
+and throughput hold over the whole range.
+
+Timing-critical loops are pipelined in the RTL:
+
+- The left-neighbour recurrence of the predictor takes a new vector every
+  2 cycles: the 14-bit median of three in the first cycle, the add in the
+  second, with no multicycle path.
+- A read of the row memory reaches the rebuilt vector within 5 cycles
+  (address register, SRAM, read-data register, median, add).
+- Every SRAM output is registered before any logic uses it. The 512x64
+  macro's clock-to-output is 6.44 ns at the slow corner, which leaves
+  about 0.8 ns of the 8.333 ns period, so no SRAM clock pin may arrive
+  later than its read-data flops.
+
+Throughput
+~~~~~~~~~~
+
+The chip must average no more than 400 core cycles per macroblock over one
+macroblock row of a 1280x720, 30 frame/s, 20 Mbit/s stream, about 185 bits
+per macroblock, with the row delivered at the full input rate. Real time
+needs one macroblock per 1,111 cycles (120 MHz / (3,600 x 30)). At 27 MHz
+a 1,850-byte row takes about 8,200 core cycles to arrive, so the input
+alone bounds the row to about 103 cycles per macroblock.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 14 38
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Use
+   * - u_es_in
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64
+     - input elementary-stream FIFO, 7 bytes a word with a tag
+   * - u_out_buf
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64
+     - output TS packets, 21 slots of 24 words
+   * - u_mv_in, u_mv_out
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 512 x 32
+     - bottom-edge vectors of the row above, 4 per macroblock x 80
+   * - u_coef0, u_coef1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 512 x 32
+     - coefficient-token ping-pong, one unit each
+   * - u_nnz_in, u_nnz_out
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 256 x 48
+     - bottom-edge total_coeff and type of the row above
+
+Word layouts are given in "Unit interfaces and formats". BIST inputs are
+tied inactive and A_DLY is tied to 1. The row memories are 80 macroblocks
+wide, so the chip re-encodes pictures up to 1,280 samples wide. A
+macroblock's tokens fit one bank: the macroblock layer is at most 3,200
+bits, which is 140 BITS tokens of 23 bits plus at most 27 BLOCK tokens and
+the header tokens, well inside 512 words.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 22 30
+
+   * - Clock
+     - Source
+     - Period
+     - Notes
+   * - core_clk
+     - northernmost pad of the east side, at the NE corner
+     - 8.333 ns func, 10 ns shift, 40 ns capture
+     - uncertainty 250 ps setup, 50 ps hold in every mode
+   * - ts_in_clk
+     - west pad, forwarded with the TS
+     - 37.037 ns
+     - asynchronous to core
+   * - spi_sck
+     - south pad
+     - 50 ns
+     - asynchronous to core, runs only during a transfer
+   * - ts_out_launch
+     - quarter-rate gate output, edges {1 2 9} of core_clk
+     - 33.333 ns
+     - clocks the TS output registers
+   * - ts_out_clk
+     - output port, edges {7 11 15} of core_clk
+     - 33.333 ns
+     - forwarded with the output TS, from the same 2-bit counter
+   * - scan_grp0 to scan_grp3
+     - the four group gates, shift mode only
+     - 40 ns
+     - edges {1 2 9}, {3 4 11}, {5 6 13}, {7 8 15} of core_clk
+
+Modes are func (test_mode 0, scan_en 0), shift (test_mode 1, scan_en 1)
+and capture (test_mode 1, scan_en 0). Each has its own SDC.
+
+Core flops are divided into four groups, each behind one group clock gate
+fed from the core clock root. In func and capture the group gates are
+always enabled, and activity gating is done only by the fine-grained gates
+below them. No synchronizer, reset synchronizer or request-detect flop sits
+behind a gate whose enable it can influence. In shift a sequencer on the
+ungated root enables gate k on every fourth edge, so group k shifts at
+25 MHz a quarter period after group k-1. The sequencer is held at "group 0
+next" whenever scan_en is 0, and shift bursts are a multiple of four
+core_clk cycles, so every group shifts the same number of times whatever
+the capture burst before. Its two flops are not scanned. In shift and
+capture, clock muxes put the ts_in and spi flops on the clock of their
+group.
+
+The TS output registers are clocked by ts_out_launch and launch on its
+rising edge. The forwarded ts_out_clk rises three core cycles later, which
+gives the board 25 ns of setup window against its 15 ns budget and 8.3 ns
+of hold.
+
+Crossings: ts_in to core by an asynchronous FIFO with Gray pointers and
+two-flop synchronizers; spi to core by a toggle handshake with the request
+data held stable; core to spi the same way.
+
+Resets
+------
+
+``rst_n`` is asynchronous, active low, and is synchronized separately into
+the core and ts_in domains (asynchronous assertion, release after two
+edges of the domain's clock). Two resets of one domain alone exist, both
+as register bits of CONTROL held for as long as the bit is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - rst_n
+     - Everything: both FIFO pointers, the ts_in framing, the core
+       pipeline, the registers, the SPI shift logic and the handshake
+       toggles.
+     - 4 core_clk cycles and 2 ts_in_clk cycles while both clocks run
+       (100 ns); the core and ts_in logic leave reset 2 edges of their
+       clock after rst_n rises.
+   * - core soft reset
+     - The core pipeline (demux, parser, decoder, predictor, rate
+       control, encoder, packetizer and its output), the status counters,
+       and the input FIFO's read side, whose pointer is loaded from the
+       synchronized write pointer. The registers and the SPI logic are
+       kept.
+     - 4 core_clk cycles. Through SPI the bit is held for a whole frame
+       at least.
+   * - ts_in soft reset
+     - The ts_in sync and byte logic. Writes into the input FIFO stop
+       until the next ts_in_sync after the reset ends. The pointers are
+       kept.
+     - 4 ts_in_clk cycles (148 ns) while ts_in_clk runs. The bit crosses
+       into ts_in_clk through a two-flop synchronizer.
+
+No port accepts a transfer while the logic behind it is in reset: TS input
+bytes are ignored during a reset of the ts_in side, the output stays idle
+(ts_out_valid low) during a core reset, and SPI frames are ignored while
+rst_n is low. No reset is synchronized into spi_sck, which runs only
+during a transfer: the SPI shift logic is cleared asynchronously while
+rst_n is low or spi_cs_n is high, and is released by the fall of spi_cs_n
+ahead of the first spi_sck edge. The handshake toggles between spi and
+core are reset by rst_n alone. In shift and capture every flop's reset pin
+follows rst_n directly through a test bypass.
+
+Floorplan
+---------
+
+The die is square. The core side follows from the first synthesis with
+scan flops swapped in, at 53% starting utilization:
+
+   core side = sqrt((standard-cell area + 0.761 mm2 of SRAM) / 0.53)
+
+With about 0.6 mm2 of cells this gives a core of about 1.6 mm. The die
+adds the pad ring, taken from the kit's offsets: I/O cells 180 um deep,
+the bond pads and seal ring outside them and the core-ring gap, about
+2.3 mm in all. The derived figures of each run are kept in its record.
+
+Only Metal5, which runs horizontally, can carry signals over an SRAM, so an
+SRAM strip is a wall to north-south routing. The SRAMs sit at the core's
+edges with their pins facing the logic:
+
+- North row, R0, pins south, west to east: u_nnz_in, u_mv_in, u_mv_out
+  (1,430 um of macros).
+- South row, MX, pins north, west to east: u_coef0, u_coef1, u_nnz_out,
+  with a gap at the SW corner for the south pads' signals.
+- West edge, R90, pins east: u_es_in, between the rows, next to the TS
+  input pads.
+- East edge, R270, pins west: u_out_buf, next to the TS output pads.
+
+Macros in a row keep at least 20 um apart, and the floorplan script checks
+that each row and column, with its gaps, fits the core. The data flow runs
+from west to east: TS input and demux at the west edge, parser and decoder
+in the west half under the input rows, the predictor under u_mv_in and
+u_mv_out, the encoder in the east half over u_nnz_out and the coefficient
+buffer, and the packetizer at the east edge. SPI and test logic sit near
+the south pads.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The core clock enters through the east edge above u_out_buf at the NE
+corner and runs as a buffered trunk on Metal4 and Metal5, at double width
+and spacing, to the core centre, where the four group gates sit. Each
+group's tree starts there. The insertion budget from the pad is 0.3 ns for
+the pad, 1.0 ns for the trunk and 1.7 ns for the group gate and tree,
+which leaves 0.5 ns of the 3.5 ns limit. Skew is held to 0.6 ns per domain
+and per shift group.
+
+Power
+~~~~~
+
+Metal1 rails, TopMetal1 straps north-south, TopMetal2 straps east-west and
+a core ring on TopMetal1 and TopMetal2 are fed by the ten core supply pads.
+Metal5 straps run over the north and south rows to cross the SRAMs' Metal4
+supply pins, and TopMetal1 straps cross the rotated strips' pins through
+stacked vias. TopMetal2 lines wider than 5 um keep 5 um apart where they
+run side by side for over 50 um. The static drop limit is 2% per rail at
+1.25 times each mode's load, which is 1.6% at the load itself. Signals
+route on Metal1 to Metal5.
+
+Test
+----
+
+Full scan with eight chains, two per clock group where the counts allow.
+Scan data share the TS data pads: in shift, ts_in_data[k] is scan input k
+and ts_out_data[k] is scan output k. Where balancing moves a chain across
+groups, it passes from a later group to an earlier one (3 to 2 to 1 to 0),
+so each crossing has 10 ns of hold margin and 30 ns of setup. The other
+direction would let data pass through two flops in one shift cycle, which
+static timing does not flag, so the scan script refuses it. Fine-grained
+clock gates use the scan-enabled gate cell with scan_en on its test input.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target (slow corner, 1.08 V, 125 C; hold also fast)
+     - Limit
+   * - Setup and hold in func, shift and capture
+     - clean
+   * - Skew per domain and per shift group
+     - 0.6 ns
+   * - Core insertion delay from the pad
+     - 3.5 ns
+   * - Hold buffers
+     - under 8% of cell area
+   * - Static IR drop at 1.25 times each mode's load
+     - 2% per rail
+   * - Cycles per macroblock over one row (workload)
+     - 400
