@@ -29,7 +29,11 @@ Plan review
      - Every input P_Skip is tested again against the output skip
        predictor and re-coded as P_L0_16x16, refIdx 0, cbp 0 when it lies
        outside the distance.
-     - bench run ``skip`` (case skip_r1)
+     - bench run ``skip`` (case skip_r1). Under the colZeroFlag rule of
+       S3, mv (3,0) against a (0,0) predictor no longer converts, so the
+       case keeps that row coded and repeats the sequence with (1,0) and
+       (-1,1), which convert, beside an input P_Skip at (100,0) that must
+       be re-coded.
    * - R2
      - num_ref_idx_l0_active 3; P_L0_16x16 with ref_idx 2 near a (0,0)
        predictor would become P_Skip and predict from the wrong picture.

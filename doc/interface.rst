@@ -1,0 +1,359 @@
+Toulon-TRT interface
+====================
+
+The chip has 32 signal pads, ten core supply pads and eight I/O supply
+pads. Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA. Every
+output drives a board load of up to 10 pF.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 8 64
+
+   * - Port
+     - Dir
+     - Bits
+     - Side
+     - Function
+   * - core_clk
+     - in
+     - 1
+     - east
+     - Core clock, 120 MHz in func, 100 MHz in shift, 25 MHz in capture.
+       Northernmost pad of the east side.
+   * - rst_n
+     - in
+     - 1
+     - south
+     - Chip reset, asynchronous, active low.
+   * - test_mode
+     - in
+     - 1
+     - south
+     - 0 in func, 1 in shift and capture.
+   * - scan_en
+     - in
+     - 1
+     - south
+     - 1 in shift.
+   * - ts_in_clk
+     - in
+     - 1
+     - west
+     - TS input byte clock, up to 27 MHz. Inputs are sampled on its rising
+       edge.
+   * - ts_in_valid
+     - in
+     - 1
+     - west
+     - The byte on ts_in_data is valid.
+   * - ts_in_sync
+     - in
+     - 1
+     - west
+     - The byte is the first of a packet (0x47).
+   * - ts_in_err
+     - in
+     - 1
+     - west
+     - Packet error from the demodulator, read with the sync byte.
+   * - ts_in_data
+     - in
+     - 8
+     - west
+     - TS byte. In shift, bit k is scan input k.
+   * - ts_out_clk
+     - out
+     - 1
+     - east
+     - Forwarded output clock, core_clk / 4. Outputs change three core
+       cycles before its rising edge.
+   * - ts_out_valid
+     - out
+     - 1
+     - east
+     - The byte on ts_out_data is valid.
+   * - ts_out_sync
+     - out
+     - 1
+     - east
+     - First byte of an output packet.
+   * - ts_out_data
+     - out
+     - 8
+     - east
+     - TS byte. In shift, bit k is scan output k.
+   * - spi_sck
+     - in
+     - 1
+     - south
+     - SPI clock, up to 20 MHz, idle low (mode 0).
+   * - spi_cs_n
+     - in
+     - 1
+     - south
+     - SPI select, active low.
+   * - spi_mosi
+     - in
+     - 1
+     - south
+     - SPI data in, sampled on the rising edge of spi_sck.
+   * - spi_miso
+     - out
+     - 1
+     - south
+     - SPI data out, launched on the rising edge of spi_sck and read by the
+       host on the next rising edge. Low outside read data.
+   * - irq
+     - out
+     - 1
+     - south
+     - Interrupt, active high, level: any IRQ_STATUS bit that IRQ_ENABLE
+       enables.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Interface
+     - Budget (functional mode)
+   * - TS input
+     - Inputs valid 16 ns after the rising edge of ts_in_clk, held until
+       the next edge.
+   * - TS output
+     - The board may use 15 ns of output delay against the rising edge of
+       ts_out_clk. The chip launches 25 ns before that edge, which leaves
+       about 9.7 ns of slack after the pads, and holds 8.3 ns after it.
+   * - SPI
+     - spi_mosi and spi_cs_n valid 20 ns after the rising edge of spi_sck;
+       spi_miso valid 25 ns after it.
+   * - rst_n, irq
+     - Asynchronous.
+
+In shift and capture every port is timed with 25% of the test clock's
+period for input and output delay.
+
+Transport stream input
+----------------------
+
+A packet is 188 bytes. Its first byte is 0x47 with ts_in_sync and
+ts_in_valid high. Bytes need not be contiguous: ts_in_valid may be low
+between any two bytes. A byte with ts_in_sync high and another value is a
+sync error, and bytes are ignored until the next good sync byte. A packet
+cut short by the next sync byte is discarded and counted as a sync error.
+ts_in_err is read with the sync byte; a packet with the flag set is
+discarded and counted, and for the video PID the access unit in progress
+ends there.
+
+Transport stream output
+-----------------------
+
+Output packets are 188 bytes, each starting with ts_out_sync high on its
+0x47 byte. ts_out_valid is low between packets and whenever no packet is
+ready. A packet is never interrupted once it has started. Packets of every
+PID other than the video PID leave unchanged and in their input order.
+Video packets are rebuilt: each PES packet starts a TS packet with
+payload_unit_start_indicator 1, its PES_packet_length is 0, and the packet
+before it is completed with adaptation-field stuffing. The continuity
+counter of the video PID starts at 0 after reset and counts every output
+video packet with payload. A PCR carried in a video packet leaves in an
+adaptation-only packet, in arrival order with the other passed packets,
+with the continuity counter of the last video packet with payload before
+it.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Resource
+     - Outcome
+   * - Output buffer, passed and rebuilt packets
+     - The buffer holds 21 packet slots. Passed packets have priority for
+       a free slot and a write cycle. A packet enters the output queue
+       when its last byte is written, so passed and video packets leave in
+       the order in which they were completed. The order between a passed
+       packet and a video packet is therefore free; the order within the
+       passed packets and within the video packets is fixed.
+   * - Output buffer full
+     - A passed packet that finds no free slot is discarded and counted as
+       an overflow. Video packets wait.
+   * - Input FIFO full
+     - The video record that does not fit is discarded, a break follows
+       as soon as a word is free, and the overflow is counted.
+   * - Coefficient banks
+     - The decoder writes a unit only into a bank that is not full; the
+       encoder reads units in the order in which they were filled.
+   * - PES headers
+     - Each travels in band in the input FIFO at its position in the
+       stream and is given to the first access unit that starts after it.
+       A header followed by another before any access unit starts is
+       discarded.
+   * - Register write and status event in one cycle
+     - An IRQ_STATUS bit that hardware sets in the cycle of a
+       write-1-to-clear stays set. A counter written in the cycle of its
+       event reads 1 afterwards.
+   * - SPI read and counter update
+     - A read returns the value held in the cycle in which the core takes
+       the request, eight spi_sck cycles before the data bits.
+
+SPI frames
+----------
+
+The host lowers spi_cs_n, sends an 8-bit command and then the data, most
+significant bit first, and raises spi_cs_n after the last bit. spi_cs_n must
+be high for at least 100 ns between frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Frame
+     - Bits
+     - Content
+   * - Write
+     - 40
+     - command (bit 7 = 1, bits 6:0 register number), 32 data bits
+   * - Read
+     - 48
+     - command (bit 7 = 0, bits 6:0 register number), 8 turnaround bits
+       with spi_miso low, 32 data bits on spi_miso
+
+A frame with fewer bits is ignored. A write takes effect in the core within
+four core_clk cycles after its last bit. An access to a register number
+that is not listed reads 0 and ignores writes.
+
+Registers
+---------
+
+Registers are 32 bits wide. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 14 50
+
+   * - No.
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - R
+     - 0x54525401
+     - Chip identifier and revision.
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0x00000003
+     - [0] video_enable: rebuild the video PID (0 passes it unchanged).
+       [1] skip_enable: convert coded macroblocks to P_Skip. [8] core soft
+       reset, held while 1. [9] ts_in soft reset, held while 1.
+   * - 0x02
+     - VIDEO_PID
+     - RW
+     - 0x00000100
+     - [12:0] PID of the video stream.
+   * - 0x03
+     - SKIP_DISTANCE
+     - RW
+     - 0x00000004
+     - [4:0] skip distance in quarter samples.
+   * - 0x04
+     - RATE_RATIO
+     - RW
+     - 0x000000C0
+     - [8:0] output to input bit ratio, in 1/256 (0 to 256).
+   * - 0x05
+     - RESIDUAL_LEVEL
+     - RW
+     - 0x00000000
+     - [23:0] fullness in bits above which inter residual is dropped.
+   * - 0x06
+     - PICTURE_LEVEL
+     - RW
+     - 0x00002000
+     - [23:0] fullness in bits above which non-reference pictures are
+       dropped.
+   * - 0x07
+     - FULLNESS
+     - R
+     - 0
+     - [31:0] virtual buffer fullness in bits.
+   * - 0x08
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] sync error, [1] continuity error, [2] parse error, [3]
+       overflow, [4] picture dropped.
+   * - 0x09
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - Same bits as IRQ_STATUS.
+   * - 0x10 to 0x1B
+     - counters
+     - RW
+     - 0
+     - 32-bit event counters that wrap; a write clears one. Listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - No.
+     - Counter
+     - Counts
+   * - 0x10
+     - PACKETS_IN
+     - packets received whole: 188 bytes from a good sync byte
+   * - 0x11
+     - PACKETS_PASSED
+     - packets sent unchanged (other PIDs, and the video PID while
+       video_enable is 0); PCR packets are not counted
+   * - 0x12
+     - VIDEO_PACKETS_IN
+     - video packets accepted (neither dropped nor duplicates)
+   * - 0x13
+     - VIDEO_PACKETS_OUT
+     - video packets built by the packetizer
+   * - 0x14
+     - PICTURES_DROPPED
+     - access units dropped by rate control
+   * - 0x15
+     - SKIPS_CONVERTED
+     - coded macroblocks written as P_Skip
+   * - 0x16
+     - SKIPS_RECODED
+     - input P_Skip macroblocks written as P_L0_16x16
+   * - 0x17
+     - RESIDUALS_DROPPED
+     - inter macroblocks with a nonzero coded_block_pattern whose residual
+       was dropped, converted ones included
+   * - 0x18
+     - SYNC_ERRORS
+     - bytes with ts_in_sync high and a value other than 0x47, and packets
+       cut short by ts_in_sync (one count when both happen at once)
+   * - 0x19
+     - CONTINUITY_ERRORS
+     - video continuity gaps, and packets dropped for ts_in_err or
+       transport_error_indicator (any PID), scrambling or a bad
+       adaptation_field_length (video PID)
+   * - 0x1A
+     - PARSE_ERRORS
+     - syntax errors in parameter sets, slice headers and slice data, and
+       breaks that reach the parser while it is not discarding (a change
+       of VIDEO_PID or video_enable counts here)
+   * - 0x1B
+     - OVERFLOWS
+     - records or packets lost to a full FIFO or buffer
+
+The counters and IRQ_STATUS are cleared by rst_n and by the core soft
+reset; the other registers by rst_n only.
