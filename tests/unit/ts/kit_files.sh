@@ -1,0 +1,9 @@
+kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
+KIT_FILES="-DFUNCTIONAL \
+  -v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  -v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  -v $kit/sg13g2_io/verilog/sg13g2_io.v \
+  -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
