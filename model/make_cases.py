@@ -174,12 +174,15 @@ def long_codes(mbs, positions):
 def closing_picture(builder, sps, pps, frame_num, pts, poc=0, count=None):
     """An all-skip reference picture, so that the packet before its PES header leaves.
 
-    Filler data follows the slice because a NAL unit ends only at the next start code."""
+    Filler data follows the slice because a NAL unit ends only at the next start code. A last
+    PES header and AUD end the filler, so every byte of the closing unit has been decided and
+    counted by rate control when the input ends."""
     count = count or sps.width_mbs * sps.height_mbs
     spec = SliceSpec(pps, SLICE_P, 0, [Mb('skip')] * count, frame_num=frame_num, poc_lsb=poc,
                      num_ref_idx=1)
     nals, _ = builder.picture(sps, [spec], aud=1)
     builder.send(nals + [gen.filler_nal(16)], pts, filler=False)
+    builder.send([gen.aud_nal(1)], pts + FRAME_TICKS, filler=False)
 
 
 # cases
