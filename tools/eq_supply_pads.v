@@ -1,0 +1,11 @@
+module sg13g2_IOPadVdd ();
+endmodule
+
+module sg13g2_IOPadVss ();
+endmodule
+
+module sg13g2_IOPadIOVdd ();
+endmodule
+
+module sg13g2_IOPadIOVss ();
+endmodule
