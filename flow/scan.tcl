@@ -120,7 +120,7 @@ proc scan_q_net {inst} {
 }
 
 proc scan_stitch {report} {
-  global block scan_flop_map scan_chains scan_in_pad scan_out_net scan_buffer
+  global block scan_flop_map scan_chains scan_in_pad scan_out_mux scan_out_pin scan_buffer
   set scan_masters [dict values $scan_flop_map]
   set groups [llength $::scan_group_gates]
   for {set group 0} {$group < $groups} {incr group} {
@@ -179,18 +179,18 @@ proc scan_stitch {report} {
     set chain_flops($chain) $flops
   }
 
-  # every net name in one pass, for the scan output nets
+  # the scan output nets: the tied data input of each output mux
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set out_net($chain) NULL
   }
-  foreach net [$block getNets] {
-    set name [string map {\\ {}} [$net getName]]
-    if {![string match *scan_out* $name]} {
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match *u_scan_output* $name]} {
       continue
     }
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
-      if {[string match [format $scan_out_net $chain] $name]} {
-        set out_net($chain) $net
+      if {[string match [format $scan_out_mux $chain] $name]} {
+        set out_net($chain) [[$inst findITerm $scan_out_pin] getNet]
       }
     }
   }
@@ -226,7 +226,7 @@ proc scan_stitch {report} {
       [llength $chain_flops($chain)] [join $crossings ,] $source_name \
       [expr {$sink eq "NULL" ? "none" : [$sink getName]}] [[lindex $chain_flops($chain) 0] getName] [$last getName]]
     if {$sink eq "NULL"} {
-      puts "scan: chain $chain ends unconnected, since the netlist has no net [format $scan_out_net $chain]"
+      puts "scan: chain $chain ends unconnected, since the netlist has no mux [format $scan_out_mux $chain]"
       continue
     }
 

@@ -121,7 +121,8 @@ set scan_chains 8
 set scan_group_gates {*u_gate_grp0[./]* *u_gate_grp1[./]* *u_gate_grp2[./]* *u_gate_grp3[./]*}
 set scan_enable_pad u_pad_scan_en
 set scan_in_pad u_pad_ts_in_data_%d
-set scan_out_net {*g_scan_output?%d?*u_scan_output*scan_out}
+set scan_out_mux {*g_scan_output?%d?*u_scan_output*u_mux}
+set scan_out_pin A1
 set scan_sync_first_stage {*[./]first *[./]first$*}
 set scan_band 40.0
 set scan_buffer sg13g2_buf_1

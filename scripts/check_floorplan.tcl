@@ -436,12 +436,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set reaches 0
   foreach candidate [chain_tail [[$last findITerm Q] getNet]] {
-    if {$candidate ne "NULL" && [string match [format $scan_out_net $chain] [plain [$candidate getName]]]} {
-      set reaches 1
+    if {$candidate eq "NULL"} {
+      continue
+    }
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq $scan_out_pin &&
+          [string match [format $scan_out_mux $chain] [plain [[$iterm getInst] getName]]]} {
+        set reaches 1
+      }
     }
   }
   if {!$reaches} {
-    lappend end_faults "chain $chain does not end on [format $scan_out_net $chain]"
+    lappend end_faults "chain $chain does not end on [format $scan_out_mux $chain]/$scan_out_pin"
   }
   lappend chain_groups "$chain:[join $groups ,]"
 }

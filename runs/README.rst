@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is a run that decided something, failed ones included. The record
+named in the first column gives the cause, the fix and the figures before
+and after. Slacks are at the slow corner in functional mode. Synthesis
+slacks are the synthesis tool's own timing with ideal clocks and wire loads
+by fan-out, before any repair. Area is the standard-cell area, without the
+SRAMs (0.761 mm2) and the pads.
+
+=========================  ================  ========  =========  ======  ========  =====  ==========
+run                        stage reached     WNS ns    TNS ns     hold    overflow  DRC    area um2
+=========================  ================  ========  =========  ======  ========  =====  ==========
+synth_first                synthesis         -1.720    -476.3     n/a     n/a       n/a    729,609
+synth_bit_window           synthesis         -1.625    -336.9     n/a     n/a       n/a    724,196
+eq_first                   equivalence       n/a       n/a        n/a     n/a       n/a    n/a
+ci_flow_first              placement         +0.72     0.00       -0.69   0.099     n/a    853,071
+first_placement            placement         -18.073   -87.187    -0.699  0.10      n/a    875,938
+trial_route                detailed route    n/a       n/a        n/a     2 edges   0      875,976
+=========================  ================  ========  =========  ======  ========  =====  ==========
