@@ -138,8 +138,10 @@ BIT_WINDOW bits holds the next code. Header codes can be longer (idr_pic_id
 65535 takes 33 bits, offset_for_non_ref_pic of -2^31 takes 65), so an
 Exp-Golomb code longer than the window is decoded in two steps: the zero
 prefix is counted and dropped, the window is refilled and the suffix is
-read. BIT_WINDOW is 48 by default and may be set from 32 to 64; function
-and throughput hold over the whole range.
+read. BIT_WINDOW may be set from 32 to 64; function and throughput hold
+over the whole range. It is set to 32, the value whose synthesized cell
+count comes nearest the planned 31,000 cells (48 was planned; the record
+of the window sizing run gives the counts).
 
 Timing-critical loops are pipelined in the RTL:
 
