@@ -8,4 +8,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # chains follow the placement, so they are stitched now
 scan_stitch $::env(FLOW_OUT)/scan_chains.rpt
 
+# the stitcher's output buffers need their supplies
+global_connect
+
 save_stage

@@ -6,6 +6,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 set_max_fanout $place_max_fanout [current_design]
 repair_design
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
