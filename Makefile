@@ -24,13 +24,32 @@ SIGNOFF_CONFIG = signoff/toulon_chip.toml
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: synth ci ci-bench ci-flow ci-early
+.PHONY: synth ci ci-bench ci-flow ci-early model-check cases
 
 synth: $(SYNTH_NETLIST)
 
+# reference model: the checker's and the model's self-tests, and the cases
+# regenerated identically from their generator
+model-check:
+	python3 -m model.check --selftest
+	python3 -m model.selftest
+	python3 -m model.make_cases > build/make_cases.log
+	git diff --exit-code --stat -- tests/cases
+
+cases:
+	python3 -m model.make_cases
+
+# long header codes at the other ends of the bit window's range
+.PHONY: bench-windows
+bench-windows:
+	for window in 48 64; do \
+	    OUT=build/bench_window_$$window VFLAGS="-DTOULON_BIT_WINDOW=$$window +1364-2005ext+v -Wno-ASSIGNIN" \
+	        tb/run.sh '+test=long_headers +seed=6' || exit 1; \
+	done
+
 # continuous integration
 # Every step runs, and the closing line counts them.
-CI_STEPS = ci-bench ci-flow check_floorplan $(CI_EQUIVALENCE) ci-early
+CI_STEPS = model-check ci-bench bench-windows ci-flow check_floorplan check_floorplan_bad $(CI_EQUIVALENCE) ci-early
 
 ci:
 	@passed=0; failed=0; \

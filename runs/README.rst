@@ -17,4 +17,5 @@ eq_first                   equivalence       n/a       n/a        n/a     n/a   
 ci_flow_first              placement         +0.72     0.00       -0.69   0.099     n/a    853,071
 first_placement            placement         -18.073   -87.187    -0.699  0.10      n/a    875,938
 trial_route                detailed route    n/a       n/a        n/a     2 edges   0      875,976
+placed_window32            placement         +0.519    0.000      -0.703  n/a       n/a    844,943
 =========================  ================  ========  =========  ======  ========  =====  ==========
