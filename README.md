@@ -73,7 +73,7 @@ broken layouts, the equivalence proof and the early sign-off, and ends with
 a line `ci: N passed, N failed`.
 
 Other targets: `make synth`, `make place`, `make trial_route`,
-`make eqcheck`, `make layout_picture`, `make cases`.
+`make equivalence`, `make layout_picture`, `make cases`.
 
 ## Layout of the repository
 
