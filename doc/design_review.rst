@@ -165,9 +165,13 @@ Second review
      - A dropped non-reference access unit carries a new PPS that a later
        reference picture uses.
      - serious
-     - The rule is stated: parameter sets of a dropped access unit are
-       kept and sent after the AUD of the next forwarded one. Not built.
-     - open: picture-drop test with a PPS in the dropped unit
+     - An access unit that carries an SPS, SPS extension or PPS ahead of
+       its first slice is never dropped and leaves whole. These NAL units
+       always precede the first slice of their access unit, so the
+       read-ahead sees them before the decision.
+     - case ``pps_drop`` in the model self-test (each output slice's PPS
+       and SPS against the input's) and the parser unit test. The bench
+       run ``drops`` does not list the case yet.
    * - S3
      - A converted P vector changes colZeroFlag for a B_Skip in spatial
        direct mode of a passed B slice.

@@ -266,9 +266,13 @@ NAL parser
   first start code's first zero byte) to the ES byte that holds the last
   bit of the first slice header, inclusive. When it exceeds 2,048 the unit
   is forwarded without a decision. An access unit that ends before any
-  slice is forwarded. For a slice that is re-encoded the whole slice header
-  is read. For any other slice the header is read up to frame_num, or up to
-  pic_parameter_set_id when its parameter sets are not stored.
+  slice is forwarded. An access unit with a NAL unit of type 7, 8 or 13
+  ahead of its first slice is forwarded without a decision, so ``rc.hex``
+  holds no picture decision for it. A type 13 NAL unit after the first
+  slice, which H.264 does not allow, is not taken into account. For a
+  slice that is re-encoded the whole slice header is read. For any other
+  slice the header is read up to frame_num, or up to pic_parameter_set_id
+  when its parameter sets are not stored.
 
   A slice whose header fails is discarded with its start code and is not
   taken as the first slice. An access unit is ended by the start of the
@@ -285,7 +289,6 @@ NAL parser
   each with its id (any legal id). A set whose id is stored replaces it. A
   new id takes the next entry in turn. A set with a syntax error counts a
   parse error and removes its id. A set cut by a break is ignored.
-  Parameter sets are stored also when their access unit is dropped.
 
   A slice whose picture parameter set, or whose sequence parameter set, is
   not stored is passed byte for byte, and its frame_num is not compared
@@ -456,6 +459,8 @@ errors            ts_in_err, continuity gap, duplicate, sync error, short packet
 big_sei           a 5,000-byte SEI ahead of a non-reference slice, forwarded after the
                   read-ahead limit
 split_pes         one picture in two PES packets, the second header inside the access unit
+pps_drop          non-reference units that carry a new PPS, or an SPS with its extension,
+                  are forwarded over PICTURE_LEVEL; a reference picture uses the new PPS
 ================  ==========================================================================
 
 Self-test

@@ -75,6 +75,17 @@ PES header of a dropped picture leave with it. The read-ahead stops after
 longer prefix (a large user-data SEI) therefore never stalls the parser.
 A PES header belongs to the first access unit that starts after it.
 
+An access unit that carries a sequence parameter set, a sequence parameter
+set extension or a picture parameter set (NAL unit types 7, 13 and 8) ahead
+of its first slice is never dropped. It is forwarded whole even when the
+buffer is over PICTURE_LEVEL, and rate control is not asked. A later
+picture may refer to a set that arrived in a non-reference access unit,
+and would be undecodable, or decoded with an older set of the same id, if
+the set had been dropped with its unit. H.264 places these NAL units ahead
+of the first slice of their access unit, so the read-ahead sees every one
+of them before the decision. Note that a stream that repeats its parameter
+sets in every access unit has no picture dropped.
+
 Pipeline
 --------
 

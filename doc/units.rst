@@ -294,7 +294,9 @@ The residual of an inter macroblock of a P slice is dropped when F / 256 >
 RESIDUAL_LEVEL, read before the macroblock is encoded. Intra macroblocks
 keep their residual. An access unit whose first slice has nal_ref_idc 0 is
 dropped whole when F / 256 > PICTURE_LEVEL, read when its first slice
-header has been parsed and the encoder has finished every earlier unit.
+header has been parsed and the encoder has finished every earlier unit. A
+unit that carries a NAL unit of type 7, 8 or 13 ahead of its first slice
+is never dropped, so that no later picture loses a parameter set.
 
 Access units
 ------------

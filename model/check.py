@@ -485,6 +485,7 @@ class Video:
         if not sps.frame_mbs_only:
             reader.read(1)
         sps.height = map_height * (2 - sps.frame_mbs_only)
+        sps.rbsp = reader.data
         reader.read(1)
         if reader.read(1):
             for _ in range(4):
@@ -499,6 +500,7 @@ class Video:
         if pps.pps_id > 255:
             raise BitstreamError('pic_parameter_set_id %d' % pps.pps_id)
         pps.sps = self.sps[reader.ue()]
+        pps.rbsp = reader.data
         pps.entropy_coding_mode = reader.read(1)
         pps.bottom_field_pic_order = reader.read(1)
         if reader.ue() != 0:
@@ -1079,6 +1081,14 @@ def compare_picture(source, result, distance, skip_enable):
             continue
         if piece.header != original.header:
             findings.append('%s: slice header at %d differs' % (where, piece.first_mb))
+        if piece.pps.rbsp != original.pps.rbsp:
+            findings.append('%s: slice at %d uses PPS %d, whose contents in the input did not '
+                            'reach the output ahead of it'
+                            % (where, piece.first_mb, piece.pps.pps_id))
+        elif piece.pps.sps.rbsp != original.pps.sps.rbsp:
+            findings.append('%s: slice at %d uses SPS %d, whose contents in the input did not '
+                            'reach the output ahead of it'
+                            % (where, piece.first_mb, piece.pps.sps.sps_id))
         if piece.slice_type % 5 == 1 or not original.parsed:
             if piece.body != original.body:
                 findings.append('%s: passed slice at %d differs' % (where, piece.first_mb))

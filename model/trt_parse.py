@@ -33,6 +33,7 @@ SLICE_I = 2
 
 AU_STARTERS = (6, 7, 8, 9, 14, 15, 16, 17, 18)
 SLICE_NALS = (1, 2, 5)
+PARAMETER_SET_NALS = (7, 8, 13)
 
 
 class StreamSyntaxError(Exception):
@@ -344,6 +345,7 @@ class AccessUnit:
         self.held = []
         self.nal_bytes = []
         self.has_slice = False
+        self.has_parameter_set = False
         self.last_slice = None
 
 
@@ -584,6 +586,8 @@ class Parser:
                 and new_picture(self.au.last_slice, slice_header):
             self.open_au(nal)
         au = self.au
+        if nal.nal_type in PARAMETER_SET_NALS and not au.has_slice:
+            au.has_parameter_set = True
 
         if slice_header is not None:
             first_slice = not au.has_slice
@@ -592,7 +596,7 @@ class Parser:
             if first_slice and au.state == 'undecided':
                 last_bit = max(slice_header.end - 1, 0)
                 last_byte = nal.rbsp_map[last_bit >> 3] if nal.rbsp else nal.header
-                if last_byte - au.first + 1 > READ_AHEAD:
+                if last_byte - au.first + 1 > READ_AHEAD or au.has_parameter_set:
                     self.decide(au, 'forward')
                 elif nal.nal_ref_idc == 0 and self.rate_control.drop_picture():
                     self.decide(au, 'drop')
