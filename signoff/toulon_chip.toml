@@ -55,10 +55,3 @@ plusargs = ["+test=long_headers"]
 [[timing.macro_pin]]
 name = ["u_pad_ts_out_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the board load of 10 pF is over the output pads' own limit of 2.1 pF but inside their delay tables, which reach 15 pF"
-
-# mutation runs read the RTL through synthesis, which turns the gate cell's
-# latch into a process one simulation step behind the clock, so gated flops
-# took the new data; kept as written, the gate acts in the clock's own step
-[[mutants.keep]]
-module = "clock_gate"
-reason = "zero-delay ordering of the gated clock against its source clock"
