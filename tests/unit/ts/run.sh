@@ -35,7 +35,7 @@ done
 
 for bench in ${@:-tb_clock_reset tb_ts_input tb_spi_regs tb_ts_demux tb_ts_packetizer tb_transport_path}; do
     log="$build/$bench.build.log"
-    if ! verilator --binary --timing -j 4 +1364-2005ext+v --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    if ! verilator --binary --timing -j 4 +1364-2005ext+v --timescale 1ns/1ps -Wno-fatal -Wno-ASSIGNIN -Wno-lint -Wno-style \
         -Wno-SPECIFYIGN --top-module "$bench" -Mdir "$build/$bench" \
         "$here/$bench.sv" -y "$root/rtl" $KIT_FILES >"$log" 2>&1; then
         failed=$((failed + 1))
