@@ -461,6 +461,11 @@ big_sei           a 5,000-byte SEI ahead of a non-reference slice, forwarded aft
 split_pes         one picture in two PES packets, the second header inside the access unit
 pps_drop          non-reference units that carry a new PPS, or an SPS with its extension,
                   are forwarded over PICTURE_LEVEL; a reference picture uses the new PPS
+pes_stuffing      PES headers of 43 to 51 bytes that continue in a packet with an
+                  adaptation field
+scaling_lists     a High-profile SPS with scaling lists, sent again with other lists
+full_blocks       luma blocks at nC 0 and 1 with TotalCoeff 15 and 16 and three
+                  trailing ones
 ================  ==========================================================================
 
 Self-test

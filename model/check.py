@@ -366,6 +366,18 @@ class Picture:
         self.damaged = False
 
 
+def skip_scaling_list(reader, size):
+    last = 8
+    following = 8
+    for _ in range(size):
+        if following:
+            delta = reader.se()
+            if delta < -128 or delta > 127:
+                raise BitstreamError('delta_scale %d' % delta)
+            following = (last + delta + 256) % 256
+        last = following or last
+
+
 class Video:
     """Parser of one H.264 elementary stream, reporting syntax errors."""
 
@@ -455,7 +467,9 @@ class Video:
                 raise BitstreamError('bit depth other than 8')
             reader.read(1)
             if reader.read(1):
-                raise BitstreamError('scaling matrices are not supported by the checker')
+                for index in range(8):
+                    if reader.read(1):
+                        skip_scaling_list(reader, 16 if index < 6 else 64)
         sps.log2_max_frame_num = reader.ue() + 4
         if sps.log2_max_frame_num > 16:
             raise BitstreamError('log2_max_frame_num %d' % sps.log2_max_frame_num)

@@ -35,7 +35,7 @@ class Sps:
                  offset_for_non_ref_pic=0, offset_for_top_to_bottom_field=0,
                  offset_for_ref_frame=(2,), delta_pic_order_always_zero=False,
                  max_num_ref_frames=3, frame_mbs_only=True, direct_8x8_inference=True,
-                 crop=None):
+                 crop=None, scaling_lists=None):
         self.sps_id = sps_id
         self.width_mbs = width_mbs
         self.height_mbs = height_mbs
@@ -52,6 +52,7 @@ class Sps:
         self.frame_mbs_only = frame_mbs_only
         self.direct_8x8_inference = direct_8x8_inference
         self.crop = crop
+        self.scaling_lists = scaling_lists
 
     def rbsp(self):
         writer = BitWriter()
@@ -65,7 +66,12 @@ class Sps:
             writer.ue(0)
             writer.ue(0)
             writer.flag(0)
-            writer.flag(0)
+            writer.flag(self.scaling_lists is not None)
+            if self.scaling_lists is not None:
+                for index, deltas in enumerate(self.scaling_lists):
+                    writer.flag(deltas is not None)
+                    if deltas is not None:
+                        write_scaling_list(writer, deltas, 16 if index < 6 else 64)
         writer.ue(self.log2_max_frame_num - 4)
         writer.ue(self.poc_type)
         if self.poc_type == 0:
@@ -96,6 +102,23 @@ class Sps:
 
     def nal(self):
         return nal_unit(3, NAL_SPS, self.rbsp())
+
+
+def write_scaling_list(writer, deltas, size):
+    """delta_scale values of one scaling_list(); a list may end early where nextScale is 0."""
+    last = 8
+    following = 8
+    written = 0
+    for position in range(size):
+        if following:
+            if written == len(deltas):
+                raise ValueError('scaling list needs more than %d deltas' % len(deltas))
+            writer.se(deltas[written])
+            following = (last + deltas[written] + 256) % 256
+            written += 1
+        last = following or last
+    if written != len(deltas):
+        raise ValueError('scaling list ends after %d of %d deltas' % (written, len(deltas)))
 
 
 class Pps:

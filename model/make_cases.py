@@ -631,6 +631,154 @@ def case_pps_drop():
     return builder
 
 
+def stuffed_pes(builder, nals, pts, dts, stuffing, first_bytes, label):
+    """A video PES packet whose header of 19 + stuffing bytes is split after first_bytes.
+
+    The packets after the first keep an adaptation field of stuffing, so the header goes on in
+    a packet with adaptation_field_control 3."""
+    mux = builder.mux
+    header = (b'\x00\x00\x01\xe0\x00\x00' + bytes([0x84, 0xC0, 10 + stuffing])
+              + gen.timestamp(3, pts) + gen.timestamp(1, dts) + b'\xff' * stuffing)
+    if first_bytes >= len(header):
+        raise ValueError('the header must go on after the first packet')
+    data = header + b''.join(nals)
+    mux.packet(mux.video_pid, data[:first_bytes], unit_start=True,
+               adaptation=mux.adaptation(first_bytes), label=label)
+    position = first_bytes
+    while position < len(data):
+        size = min(184 - 12, len(data) - position)
+        mux.packet(mux.video_pid, data[position:position + size],
+                   adaptation=mux.adaptation(size), label=label)
+        position += size
+        builder.filler()
+
+
+def case_pes_stuffing():
+    builder = Builder('pes_stuffing', 114, 'PES headers with PTS, DTS and up to 32 stuffing '
+                      'bytes whose first TS packet ends 32 to 50 bytes into the header; the '
+                      'header goes on in a packet that carries an adaptation field')
+    sps = gen.Sps(sps_id=0, width_mbs=5, height_mbs=3)
+    pps = gen.Pps(0, sps, pic_init_qp=27)
+    content = builder.content(level=1.2, field=(3, -1))
+    start(builder)
+    idr(builder, sps, pps, content, 90000)
+    splits = ((32, 32), (32, 41), (24, 33), (32, 50), (28, 46))
+    for frame_num, (stuffing, first_bytes) in enumerate(splits, 1):
+        size = sps.width_mbs * sps.height_mbs
+        mbs = gen.random_mbs(content, SLICE_P, size)
+        specs = [SliceSpec(pps, SLICE_P, first, mbs[first:last], frame_num=frame_num,
+                           poc_lsb=2 * frame_num)
+                 for first, last in split_points(builder.rng, size, 1 + frame_num % 2)]
+        nals, _ = builder.picture(sps, specs, aud=1)
+        pts = 90000 + frame_num * FRAME_TICKS
+        stuffed_pes(builder, nals, pts + FRAME_TICKS, pts, stuffing, first_bytes,
+                    'picture %d' % (builder.pictures - 1))
+        builder.notes.append('picture %d: %d-byte PES header, %d bytes of it in the first packet'
+                             % (builder.pictures - 1, 19 + stuffing, first_bytes))
+    closing_picture(builder, sps, pps, len(splits) + 1, 90000 + 7 * FRAME_TICKS,
+                    poc=2 * len(splits) + 2)
+    builder.registers[REG_RESIDUAL_LEVEL] = 0xFFFFFF
+    builder.registers[REG_PICTURE_LEVEL] = 0xFFFFFF
+    return builder
+
+
+def case_scaling_lists():
+    builder = Builder('scaling_lists', 115, 'High profile SPS with seq_scaling_matrix_present_flag '
+                      '1: 4x4 and 8x8 scaling lists with delta_scale values, lists that end '
+                      'early and lists left out; the slices of that SPS are re-encoded')
+    builder.notes.append('the SPS is sent twice, the second time with other lists, and a '
+                         'Main profile SPS of another id sits between them')
+    lists = [[2, -1, 3, 0, -4, 7, 1, -2, 0, 5, -3, 2, 1, -1, 6, -8],
+             None,
+             [4, -12],
+             [-8],
+             None,
+             [1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1],
+             [3] * 20 + [-2] * 20 + [120, -128, 127] + [0] * 21,
+             [-8]]
+    other = [None, [5, -5, 10, -10, 20, -20, 40, -40, 80, -80, 100, -100, 127, -128, 1, -1],
+             None, None, [-8], None, None, [16, 32, -64] + [1] * 3 + [-1] * 58]
+    sps = gen.Sps(sps_id=3, width_mbs=5, height_mbs=3, profile_idc=100, level_idc=31,
+                  log2_max_frame_num=5, max_num_ref_frames=2, scaling_lists=lists)
+    again = gen.Sps(sps_id=3, width_mbs=5, height_mbs=3, profile_idc=100, level_idc=31,
+                    log2_max_frame_num=5, max_num_ref_frames=2, scaling_lists=other)
+    main = gen.Sps(sps_id=1, width_mbs=4, height_mbs=2)
+    pps = gen.Pps(2, sps, pic_init_qp=29)
+    content = builder.content(level=1.5, field=(-5, 3))
+    start(builder)
+    idr(builder, sps, pps, content, 90000)
+    for frame_num in (1, 2):
+        p_picture(builder, sps, pps, content, frame_num, 90000 + frame_num * FRAME_TICKS,
+                  poc=2 * frame_num, slices=frame_num)
+    size = sps.width_mbs * sps.height_mbs
+    mbs = gen.random_mbs(content, SLICE_P, size)
+    spec = SliceSpec(pps, SLICE_P, 0, mbs, frame_num=3, poc_lsb=6)
+    nals, _ = builder.picture(sps, [spec], aud=1,
+                              nals_before=[main.nal(), again.nal(), pps.nal()])
+    builder.send(nals, 90000 + 3 * FRAME_TICKS)
+    p_picture(builder, sps, pps, content, 4, 90000 + 4 * FRAME_TICKS, poc=8, slices=2)
+    closing_picture(builder, sps, pps, 5, 90000 + 5 * FRAME_TICKS, poc=10)
+    builder.registers[REG_RESIDUAL_LEVEL] = 0xFFFFFF
+    builder.registers[REG_PICTURE_LEVEL] = 0xFFFFFF
+    return builder
+
+
+def full_block(rng, total):
+    """total coefficients (15 or 16) in scan order, the last three of them trailing ones."""
+    coeffs = [rng.choice((2, -2, 3, -3, 5, -7, 9)) for _ in range(total - 3)]
+    coeffs += [rng.choice((1, -1)) for _ in range(3)]
+    return coeffs + [0] * (16 - total)
+
+
+def case_full_blocks():
+    builder = Builder('full_blocks', 116, 'luma blocks with nC 0 and 1 that hold 16 or 15 '
+                      'coefficients with three trailing ones (coeff_token 0000000000001000 and '
+                      '0000000000001100), in I and P slices')
+    builder.notes.append('block 0 of the first macroblock of each row has no coded neighbour '
+                         '(nC 0); macroblocks after one with a single coefficient in block 5 '
+                         'have nC 1')
+    sps = gen.Sps(sps_id=0, width_mbs=4, height_mbs=3)
+    pps = gen.Pps(0, sps, pic_init_qp=30)
+    content = builder.content(level=1.0, field=(2, 2))
+    rng = builder.rng
+
+    def full(kind, total, lead=False):
+        if kind == 'i4x4':
+            mb = Mb(kind, modes='random', chroma_mode='random')
+        else:
+            mb = Mb(kind, refs=[0], mvs=[content.vector()])
+        mb.luma[0] = full_block(rng, total)
+        if lead:
+            mb.luma[5] = [rng.choice((1, -1))] + [0] * 15
+        mb.qp_delta = rng.randint(-2, 2)
+        return mb
+
+    def picture_mbs(kind, offset):
+        mbs = []
+        for address in range(sps.width_mbs * sps.height_mbs):
+            column = address % sps.width_mbs
+            total = 16 if (address + offset) % 2 == 0 else 15
+            if column < 3:
+                mbs.append(full(kind, total, lead=column < 2))
+            else:
+                mbs.append(content.p_mb(kind if kind == 'i4x4' else 'p16x16'))
+        return mbs
+
+    start(builder)
+    size = sps.width_mbs * sps.height_mbs
+    specs = [SliceSpec(pps, SLICE_I, 0, picture_mbs('i4x4', 0), idr=True, nal_ref_idc=3)]
+    nals, _ = builder.picture(sps, specs, aud=0, nals_before=[sps.nal(), pps.nal()])
+    builder.send(nals, 90000, 90000, random_access=True)
+    for frame_num in (1, 2):
+        mbs = picture_mbs('p16x16', frame_num)
+        p_picture(builder, sps, pps, content, frame_num, 90000 + frame_num * FRAME_TICKS,
+                  poc=2 * frame_num, mbs=mbs, slices=frame_num)
+    closing_picture(builder, sps, pps, 3, 90000 + 3 * FRAME_TICKS, poc=6)
+    builder.registers[REG_RESIDUAL_LEVEL] = 0xFFFFFF
+    builder.registers[REG_PICTURE_LEVEL] = 0xFFFFFF
+    return builder
+
+
 CASES = {
     'workload': case_workload,
     'skip_r1': case_skip_r1,
@@ -645,6 +793,9 @@ CASES = {
     'big_sei': case_big_sei,
     'split_pes': case_split_pes,
     'pps_drop': case_pps_drop,
+    'pes_stuffing': case_pes_stuffing,
+    'scaling_lists': case_scaling_lists,
+    'full_blocks': case_full_blocks,
 }
 
 
