@@ -16,7 +16,9 @@ on the west edge and the output buffer on the east edge.
 
 ## Targets and results
 
-Figures come from commit 5a738de (the records in `runs/` name their runs).
+Layout figures come from commit 5a738de and bench figures from commit
+3b2db96 (the records in `runs/` name their runs; the RTL did not change
+between them but for the lane-write rewrite, which keeps behaviour).
 The design is taken through placement and a trial route; it is not signed
 off.
 
@@ -27,8 +29,9 @@ off.
 | Starting utilization | 53% | 53.0% (54.0% after placement) | `placed_window32` |
 | Placed WNS, slow corner, func | no worse than -0.42 ns | +0.519 ns | `placed_window32` |
 | Placed TNS, slow corner, func | | 0.000 ns | `placed_window32` |
-| Cycles per macroblock (workload) | at most 400 | 206 (bench_mb_cycles) | sign-off bench |
-| Bench runs | all pass | 11 of 11 at BIT_WINDOW 32; long headers also pass at 48 and 64 | sign-off bench, `make bench-windows` |
+| Cycles per macroblock (workload) | at most 400 | 213 (bench_mb_cycles) | sign-off bench |
+| Bench runs | all pass | 12 of 12 at BIT_WINDOW 32; long headers also pass at 48 and 64 | sign-off bench, `make bench-windows` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off mutants |
 | Equivalence, placed netlist to RTL | proved | equivalent (scan_en held at 0) | `eq_first`, CI |
 | Rotated SRAM pins reached (trial route) | all | u_es_in 345 of 348 (3 outputs unused), u_out_buf 348 of 348 | `trial_route` |
 
@@ -39,7 +42,7 @@ been built.
 ## Closed and open
 
 Closed: the specification and interface documents, the review table, the
-reference model with its generator and twelve cases, the RTL of every unit
+reference model with its generator and sixteen cases, the RTL of every unit
 at full size, the chip testbench (byte-for-byte against the model), the
 three mode constraints, synthesis, floorplan, power grid, scan swap and
 stitch, placement, a trial route, the equivalence proof and the early
@@ -47,14 +50,14 @@ sign-off of the placed design.
 
 Open:
 
-- The mutation check does not yet run: the bench fails on the RTL as the
-  mutation check reads it (see `signoff/pending`).
+- Coverage is 87.6% of lines and 85.3% of branches against the 90% bar
+  that applies from RTL freeze; it is not yet in CI.
 - The design is 34% over the planned cell count at every window size.
 - Clock groups follow units and are unbalanced (1,965, 852, 2,974 and
   1,763 flops).
 - Clock tree, routing, GDS and the whole sign-off are not done.
-- Review cases S1 (backlog pass-through) and S2 (parameter sets of a
-  dropped picture) are not built; `doc/design_review.rst` lists them.
+- Review case S1 (backlog pass-through) is not built;
+  `doc/design_review.rst` lists it.
 
 ## Use
 
@@ -67,7 +70,8 @@ Test command (what CI runs):
 
     make ci
 
-It runs the model's self-tests, the sign-off bench, synthesis and the flow
+It runs the model's self-tests, the sign-off bench and mutation check,
+the long-header run at windows 48 and 64, synthesis and the flow
 through placement with its checks, the floorplan check and its failure on
 broken layouts, the equivalence proof and the early sign-off, and ends with
 a line `ci: N passed, N failed`.
