@@ -47,3 +47,69 @@ check_floorplan: build/place/toulon_chip.def
 
 check_floorplan_bad: build/place/toulon_chip.def
 	OPENROAD="$(OPENROAD)" tests/flow_check/bad_inputs.sh $< build/flow_check
+
+# clock tree and routing
+$(eval $(call flow_stage,clock,place,build/place/toulon_chip.odb flow/modes.tcl $(SDC_FILES)))
+$(eval $(call flow_stage,route,clock,build/clock/toulon_chip.odb flow/modes.tcl $(SDC_FILES)))
+
+.PHONY: clock route route_timing gds
+clock: build/clock/toulon_chip.def
+route: build/route/toulon_chip.def
+
+# slack and clock figures of the routed design, one session a mode and corner
+TIMING_MODES = func shift capture
+TIMING_CORNERS = slow fast
+route_timing: build/route/toulon_chip.odb flow/timing_report.tcl
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	    FLOW_THREADS=$(FLOW_THREADS) FLOW_IN=build/route REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	    REPORT_PARASITICS=extracted REPORT_OUT=build/route/timing_$${mode}_$$corner.txt \
+	        $(PNR) -exit flow/timing_report.tcl > build/route/timing_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 20 build/route/timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat build/route/timing_*_*.txt
+
+# layout: the kit's cells, srams, pads and seal ring, then fill
+KLAYOUT ?= klayout
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_REF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+GDS_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+GDS_LEFS = $(addprefix $(PLATFORM_LEF)/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+    $(foreach macro,$(GDS_MACROS),$(KIT_REF_DIR)/sg13g2_sram/lef/$(macro).lef)
+GDS_LAYOUTS = $(KIT_REF_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF_DIR)/sg13g2_io/gds/sg13g2_io.gds \
+    $(foreach macro,$(GDS_MACROS),$(KIT_REF_DIR)/sg13g2_sram/gds/$(macro).gds)
+KIT_KLAYOUT_ENV = KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2
+
+# Activ, GatPoly and a denser metal fill are the project's own. The kit's
+# Activ fill is slow on large dies, and its metal fill leaves the routed
+# core under the local density limit.
+gds: build/gds/toulon_chip.gds
+build/gds/toulon_chip.gds: build/route/toulon_chip.def scripts/stream_gds.py scripts/fill_feol.py scripts/fill_metal.py
+	rm -rf build/gds
+	mkdir -p build/gds
+	$(KIT_KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r scripts/stream_gds.py -rd design=$< \
+	    -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" -rd layer_map=$(KIT_KLAYOUT)/tech/sg13g2.map \
+	    -rd output=build/gds/streamed.gds > build/gds/stream.log 2>&1 || { tail -n 20 build/gds/stream.log; exit 1; }
+	! grep -q 'cells without layout' build/gds/stream.log
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $<); \
+	$(KIT_KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
+	    -rd input=build/gds/streamed.gds -rd output=build/gds/sealed.gds > build/gds/sealring.log 2>&1 \
+	    || { tail -n 20 build/gds/sealring.log; exit 1; }
+	$(KIT_KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
+	    -rd output_file=build/gds/metal_fill.gds build/gds/sealed.gds > build/gds/filler.log 2>&1 \
+	    || { tail -n 20 build/gds/filler.log; exit 1; }
+	$(KLAYOUT) -zz -r scripts/fill_feol.py -rd input=build/gds/metal_fill.gds -rd output=build/gds/feol_fill.gds \
+	    > build/gds/fill_feol.log 2>&1 || { tail -n 20 build/gds/fill_feol.log; exit 1; }
+	$(KLAYOUT) -zz -r scripts/fill_metal.py -rd input=build/gds/feol_fill.gds -rd output=$@ \
+	    > build/gds/fill_metal.log 2>&1 || { tail -n 20 build/gds/fill_metal.log; exit 1; }
+	rm -f build/gds/streamed.gds build/gds/sealed.gds build/gds/metal_fill.gds build/gds/feol_fill.gds
+
+# density rules of the kit's deck on the filled layout
+DENSITY_THREADS ?= 4
+.PHONY: gds_density
+gds_density: build/gds/toulon_chip.gds
+	rm -rf build/gds/density
+	cd $(KIT_KLAYOUT)/tech/drc && $(PYTHON_EXE) run_drc.py --path=$(abspath $<) --topcell=toulon_chip \
+	    --density_only --density_thr=$(DENSITY_THREADS) --run_dir=$(abspath build/gds/density) \
+	    > $(abspath build/gds/density.log) 2>&1; status=$$?; \
+	    grep -E 'Density %|Violated rules' $(abspath build/gds/density.log); exit $$status

@@ -18,4 +18,8 @@ ci_flow_first              placement         +0.72     0.00       -0.69   0.099 
 first_placement            placement         -18.073   -87.187    -0.699  0.10      n/a    875,938
 trial_route                detailed route    n/a       n/a        n/a     2 edges   0      875,976
 placed_window32            placement         +0.519    0.000      -0.703  n/a       n/a    844,943
+clock_tree_first           clock tree        +0.819    0.000      -1.479  n/a       n/a    n/a
+route_setup_modes          detailed route    -0.482    -10.403    +0.015  n/a       0      n/a
+routed_first               detailed route    +0.495    0.000      +0.108  1 edge    0      874,978
+gds_fill                   GDS, fill         +0.495    0.000      +0.108  1 edge    0      874,978
 =========================  ================  ========  =========  ======  ========  =====  ==========

@@ -277,7 +277,8 @@ foreach {plain_master scan_master} $scan_flop_map {
 }
 proc repeater {inst} {
   switch -glob [[$inst getMaster] getName] {
-    sg13g2_buf_* { return 0 }
+    sg13g2_buf_* -
+    sg13g2_dlygate* { return 0 }
     sg13g2_inv_* { return 1 }
   }
   return -1
