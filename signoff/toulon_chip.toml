@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/toulon_chip.v"
-def = "build/place/toulon_chip.def"
+def = "build/route/toulon_chip.def"
+gds = "build/gds/toulon_chip.gds"
 
 # pad cells
 [[corner]]
