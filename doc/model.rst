@@ -439,34 +439,40 @@ status.hex        registers after the stream, in the format of regs.hex
 meta.txt          purpose of the case and its contents
 ================  ==========================================================
 
-================  ==========================================================================
-case              purpose
-================  ==========================================================================
-workload          one macroblock row of a 1280x720 P picture at about 185 bits per
-                  macroblock, for the throughput figure
-skip_r1           an input P_Skip after a converted macroblock, re-coded because its
-                  output predictor moved
-skip_ref          P_L0_16x16 with refIdx 1 and 2 near the skip predictor stay coded
-residual_drop     inter residual dropped above RESIDUAL_LEVEL, skip conversion disabled
-picture_drop      non-reference pictures with PES header, AUD and SEI dropped whole
-bframes           IBBP stream, B slices passed, non-reference B pictures dropped
-pcr               PCR in video adaptation fields and in an adaptation-only packet
-passthrough       video processing disabled, every packet unchanged
-long_headers      idr_pic_id 65535, offset_for_non_ref_pic -2^31, 16-bit frame_num,
-                  level_prefix 15 to 17
-errors            ts_in_err, continuity gap, duplicate, sync error, short packet, corrupted
-                  slice
-big_sei           a 5,000-byte SEI ahead of a non-reference slice, forwarded after the
-                  read-ahead limit
-split_pes         one picture in two PES packets, the second header inside the access unit
-pps_drop          non-reference units that carry a new PPS, or an SPS with its extension,
-                  are forwarded over PICTURE_LEVEL; a reference picture uses the new PPS
-pes_stuffing      PES headers of 43 to 51 bytes that continue in a packet with an
-                  adaptation field
-scaling_lists     a High-profile SPS with scaling lists, sent again with other lists
-full_blocks       luma blocks at nC 0 and 1 with TotalCoeff 15 and 16 and three
-                  trailing ones
-================  ==========================================================================
+=================  ==========================================================================
+case               purpose
+=================  ==========================================================================
+workload           one macroblock row of a 1280x720 P picture at about 185 bits per
+                   macroblock, for the throughput figure
+skip_r1            an input P_Skip after a converted macroblock, re-coded because its
+                   output predictor moved
+skip_ref           P_L0_16x16 with refIdx 1 and 2 near the skip predictor stay coded
+residual_drop      inter residual dropped above RESIDUAL_LEVEL, skip conversion disabled
+picture_drop       non-reference pictures with PES header, AUD and SEI dropped whole
+bframes            IBBP stream, B slices passed, non-reference B pictures dropped
+pcr                PCR in video adaptation fields and in an adaptation-only packet
+passthrough        video processing disabled, every packet unchanged
+long_headers       idr_pic_id 65535, offset_for_non_ref_pic -2^31, 16-bit frame_num,
+                   level_prefix 15 to 17
+errors             ts_in_err, continuity gap, duplicate, sync error, short packet, corrupted
+                   slice
+big_sei            a 5,000-byte SEI ahead of a non-reference slice, forwarded after the
+                   read-ahead limit
+split_pes          one picture in two PES packets, the second header inside the access unit
+pps_drop           non-reference units that carry a new PPS, or an SPS with its extension,
+                   are forwarded over PICTURE_LEVEL; a reference picture uses the new PPS
+pes_stuffing       PES headers of 43 to 51 bytes that continue in a packet with an
+                   adaptation field
+scaling_lists      a High-profile SPS with scaling lists, sent again with other lists
+full_blocks        luma blocks at nC 0 and 1 with TotalCoeff 15 and 16 and three
+                   trailing ones
+slice_headers      P slice headers with ref_pic_list_modification and adaptive marking,
+                   dropped pictures with pred_weight_table, and ten slice header errors
+slice_data_errors  one slice data error in each picture, from mb_type to
+                   intra_chroma_pred_mode
+dense_blocks       coefficient blocks of every TotalCoeff and TrailingOnes at every nC
+                   range, long runs of zeros and chroma DC blocks of every coeff_token
+=================  ==========================================================================
 
 Self-test
 ---------

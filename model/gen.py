@@ -125,7 +125,7 @@ class Pps:
     def __init__(self, pps_id, sps, num_ref_idx_l0_default=1, num_ref_idx_l1_default=1,
                  pic_init_qp=28, chroma_qp_index_offset=0, deblocking_control=True,
                  bottom_field_pic_order=False, redundant_pic_cnt_present=False,
-                 entropy_coding_mode=0, transform_8x8_mode=None):
+                 entropy_coding_mode=0, transform_8x8_mode=None, weighted_pred=False):
         self.pps_id = pps_id
         self.sps = sps
         self.num_ref_idx_l0_default = num_ref_idx_l0_default
@@ -137,6 +137,7 @@ class Pps:
         self.redundant_pic_cnt_present = redundant_pic_cnt_present
         self.entropy_coding_mode = entropy_coding_mode
         self.transform_8x8_mode = transform_8x8_mode
+        self.weighted_pred = weighted_pred
 
     def rbsp(self):
         writer = BitWriter()
@@ -147,7 +148,7 @@ class Pps:
         writer.ue(0)
         writer.ue(self.num_ref_idx_l0_default - 1)
         writer.ue(self.num_ref_idx_l1_default - 1)
-        writer.flag(0)
+        writer.flag(self.weighted_pred)
         writer.write(0, 2)
         writer.se(self.pic_init_qp - 26)
         writer.se(0)
@@ -491,7 +492,8 @@ class SliceSpec:
                  idr=False, idr_pic_id=0, poc_lsb=0, delta_poc=(0, 0), num_ref_idx=None,
                  num_ref_idx_l1=None, qp=None, disable_deblocking=0, type_offset=5,
                  long_start=True, redundant_pic_cnt=0, direct_spatial=1,
-                 corrupt_header=False):
+                 corrupt_header=False, list_changes=None, weights=None, marking=None,
+                 long_term=False, qp_code=None):
         self.pps = pps
         self.slice_type = slice_type
         self.first_mb = first_mb
@@ -511,6 +513,11 @@ class SliceSpec:
         self.redundant_pic_cnt = redundant_pic_cnt
         self.direct_spatial = direct_spatial
         self.corrupt_header = corrupt_header
+        self.list_changes = list_changes
+        self.weights = weights
+        self.marking = marking
+        self.long_term = long_term
+        self.qp_code = qp_code
 
     def active_l0(self):
         return self.num_ref_idx or self.pps.num_ref_idx_l0_default
@@ -555,21 +562,63 @@ class SliceEncoder:
                 writer.ue(spec.active_l0() - 1)
                 if spec.slice_type == SLICE_B:
                     writer.ue(spec.active_l1() - 1)
-            writer.flag(0)
+            self.list_modification(writer, spec.list_changes)
             if spec.slice_type == SLICE_B:
                 writer.flag(0)
+        if spec.slice_type == SLICE_P and pps.weighted_pred:
+            self.weight_table(writer, spec)
         if spec.nal_ref_idc:
             if spec.idr:
                 writer.flag(0)
-                writer.flag(0)
+                writer.flag(spec.long_term)
             else:
-                writer.flag(0)
-        writer.se(spec.qp - pps.pic_init_qp)
+                self.marking(writer, spec.marking)
+        if spec.qp_code is not None:
+            writer.write_bits(spec.qp_code)
+        else:
+            writer.se(spec.qp - pps.pic_init_qp)
         if pps.deblocking_control:
             writer.ue(spec.disable_deblocking)
             if spec.disable_deblocking != 1:
                 writer.se(0)
                 writer.se(0)
+
+    def list_modification(self, writer, changes):
+        writer.flag(changes is not None)
+        if changes is not None:
+            for idc, value in changes:
+                writer.ue(idc)
+                writer.ue(value)
+            writer.ue(3)
+
+    def weight_table(self, writer, spec):
+        """weights: (luma_log2_weight_denom, chroma_log2_weight_denom, entries), one entry of
+        (luma (weight, offset) or None, chroma ((weight, offset), (weight, offset)) or None)
+        for each active reference index."""
+        luma_denom, chroma_denom, entries = spec.weights
+        if len(entries) != spec.active_l0():
+            raise ValueError('pred_weight_table needs %d entries' % spec.active_l0())
+        writer.ue(luma_denom)
+        writer.ue(chroma_denom)
+        for luma, chroma in entries:
+            writer.flag(luma is not None)
+            if luma is not None:
+                writer.se(luma[0])
+                writer.se(luma[1])
+            writer.flag(chroma is not None)
+            if chroma is not None:
+                for weight, offset in chroma:
+                    writer.se(weight)
+                    writer.se(offset)
+
+    def marking(self, writer, operations):
+        """operations: memory_management_control_operation followed by its arguments."""
+        writer.flag(operations is not None)
+        if operations is not None:
+            for operation in operations:
+                for value in operation:
+                    writer.ue(value)
+            writer.ue(0)
 
     def encode(self, spec):
         writer = BitWriter()
@@ -596,6 +645,11 @@ class SliceEncoder:
                 writer.ue(skip_run)
                 skip_run = 0
             start = len(writer)
+            # a bit string in place of the macroblock ends the slice on that error
+            if isinstance(mb.corrupt, str):
+                writer.write_bits(mb.corrupt)
+                address += 1
+                break
             if mb.corrupt:
                 writer.ue(60)
                 writer.write_bits('1011001110001111')

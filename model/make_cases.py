@@ -3,7 +3,7 @@ import os
 import random
 import sys
 
-from model import gen
+from model import bits, gen
 from model.bits import BitWriter
 from model.gen import Mb, Near, SliceSpec, SLICE_B, SLICE_I, SLICE_P
 
@@ -778,6 +778,266 @@ def case_full_blocks():
     builder.registers[REG_PICTURE_LEVEL] = 0xFFFFFF
     return builder
 
+def sliced_picture(builder, sps, content, pts, slices, reference=True, mix=None, refs_active=1,
+                   aud=1):
+    """A P picture cut into one slice for each dict of SliceSpec options in slices."""
+    size = sps.width_mbs * sps.height_mbs
+    mbs = gen.random_mbs(content, SLICE_P, size, mix=mix, refs_active=refs_active)
+    specs = []
+    for (first, last), options in zip(split_points(builder.rng, size, len(slices)), slices):
+        options = dict(options)
+        pps = options.pop('pps')
+        first = options.pop('first_mb', first)
+        part = [] if first >= size else mbs[first:last]
+        specs.append(SliceSpec(pps, SLICE_P, first, part, nal_ref_idc=2 if reference else 0,
+                               **options))
+    nals, _ = builder.picture(sps, specs, aud=aud)
+    return builder.send(nals, pts, reference=reference)
+
+
+def case_slice_headers():
+    builder = Builder('slice_headers', 117, 'P slice headers with ref_pic_list_modification, '
+                      'adaptive dec_ref_pic_marking and pred_weight_table, and slices whose '
+                      'header fails and is discarded')
+    builder.notes.append('pictures 3 and 4 use PPS 1 with weighted_pred_flag 1; they are '
+                         'non-reference pictures without an AUD and are dropped, since PICTURE_LEVEL '
+                         'is 0')
+    sps = gen.Sps(sps_id=0, width_mbs=6, height_mbs=4, max_num_ref_frames=4)
+    pps = gen.Pps(0, sps, pic_init_qp=28)
+    weighted = gen.Pps(1, sps, num_ref_idx_l0_default=2, pic_init_qp=30, weighted_pred=True)
+    unknown = gen.Pps(256, sps)
+    content = builder.content(level=1.0, field=(3, -2))
+    size = sps.width_mbs * sps.height_mbs
+    start(builder)
+
+    mbs = gen.random_mbs(content, SLICE_I, size)
+    specs = [SliceSpec(pps, SLICE_I, first, mbs[first:last], idr=True, nal_ref_idc=3,
+                       long_term=True)
+             for first, last in split_points(builder.rng, size, 2)]
+    nals, _ = builder.picture(sps, specs, aud=0,
+                              nals_before=[sps.nal(), pps.nal(), weighted.nal()])
+    builder.send(nals, 90000, 90000, random_access=True)
+    builder.notes.append('picture 0 is an IDR picture with long_term_reference_flag 1')
+
+    def frame(index):
+        return 90000 + index * FRAME_TICKS
+
+    def p(frame_num, index, **options):
+        slice_options = dict(pps=pps, frame_num=frame_num, poc_lsb=2 * index)
+        slice_options.update(options)
+        return slice_options
+
+    sliced_picture(builder, sps, content, frame(1),
+                   [p(1, 1, num_ref_idx=1, list_changes=[(0, 0)]),
+                    p(1, 1, num_ref_idx=1, list_changes=[(2, 0)])])
+    sliced_picture(builder, sps, content, frame(2), refs_active=2,
+                   slices=[p(2, 2, num_ref_idx=2, list_changes=[(1, 0), (0, 1)],
+                             marking=[(1, 0)]),
+                           p(2, 2, num_ref_idx=2, list_changes=[(1, 0), (0, 1)],
+                             marking=[(1, 0)])])
+    light = ((5, -3), ((2, 1), (-4, 0)))
+    sliced_picture(builder, sps, content, frame(3), reference=False, refs_active=2, aud=None,
+                   slices=[dict(pps=weighted, frame_num=3, poc_lsb=6,
+                                weights=(5, 2, [light, (None, None)]))])
+    sliced_picture(builder, sps, content, frame(4), reference=False, refs_active=3, aud=None,
+                   slices=[dict(pps=weighted, frame_num=3, poc_lsb=8, num_ref_idx=3,
+                                list_changes=[(2, 0)],
+                                weights=(6, 3, [(None, ((1, 1), (1, -1))), ((40, 7), None),
+                                                ((-12, 2), ((3, 3), (0, -5)))])),
+                           dict(pps=weighted, frame_num=3, poc_lsb=8, num_ref_idx=3,
+                                list_changes=[(2, 0)],
+                                weights=(6, 3, [(None, None), ((40, 7), None),
+                                                (None, ((3, 3), (0, -5)))]))])
+    marking = [(4, 2), (3, 0, 1), (2, 0), (6, 1)]
+    sliced_picture(builder, sps, content, frame(5), refs_active=3,
+                   slices=[p(3, 5, num_ref_idx=3, list_changes=[(0, 1), (2, 0), (1, 3)],
+                             marking=marking)] * 3)
+    builder.notes.append('picture 5 marks with memory_management_control_operation 4, 3, 2 '
+                         'and 6')
+
+    errors = [
+        ('slice_type 10', dict(type_offset=10)),
+        ('modification_of_pic_nums_idc 6', dict(list_changes=[(0, 0), (6, 1)])),
+        ('memory_management_control_operation 7', dict(marking=[(1, 0), (7, 0)])),
+        ('SliceQPY 52', dict(qp=52)),
+        ('SliceQPY -1', dict(qp=-1)),
+        ('disable_deblocking_filter_idc 3', dict(disable_deblocking=3)),
+        ('pic_parameter_set_id 256', dict(pps=unknown)),
+        ('slice_qp_delta with 33 leading zeros', dict(qp_code='0' * 33 + '1' + '0' * 33)),
+        ('num_ref_idx_l0_active_minus1 32', dict(num_ref_idx=33)),
+        ('first_mb_in_slice beyond the picture', dict(first_mb=size + 3)),
+    ]
+    index = 6
+    for position in range(0, len(errors), 2):
+        pair = errors[position:position + 2]
+        slices = [p(index - 2, index)]
+        for _, options in pair:
+            slices.append(p(index - 2, index, **options))
+        slices.append(p(index - 2, index))
+        sliced_picture(builder, sps, content, frame(index), slices)
+        builder.notes.append('picture %d: slices 1 and 2 of 4 fail on %s'
+                             % (index, ' and '.join(text for text, _ in pair)))
+        index += 1
+    sliced_picture(builder, sps, content, frame(index),
+                   [p(index - 2, index, marking=[(5,)])])
+    builder.notes.append('picture %d holds memory_management_control_operation 5' % index)
+    index += 1
+    sliced_picture(builder, sps, content, frame(index), [p(1, 2), p(1, 2)])
+    closing_picture(builder, sps, pps, 2, frame(index + 1), poc=6)
+    builder.notes.append('pictures are counted from 0, the IDR picture')
+    builder.registers[REG_RATE_RATIO] = 0
+    builder.registers[REG_RESIDUAL_LEVEL] = 0xFFFFFF
+    builder.registers[REG_PICTURE_LEVEL] = 0
+    return builder
+
+
+def case_slice_data_errors():
+    builder = Builder('slice_data_errors', 118, 'one syntax error in the slice data of each '
+                      'picture: mb_type, sub_mb_type, ref_idx_l0, mvd, coded_block_pattern, '
+                      'mb_qp_delta, intra_chroma_pred_mode and residual codes '
+                      'out of range')
+    sps = gen.Sps(sps_id=1, width_mbs=5, height_mbs=3)
+    pps = gen.Pps(3, sps, pic_init_qp=27)
+    content = builder.content(level=1.0, field=(-2, 1))
+    size = sps.width_mbs * sps.height_mbs
+    start(builder)
+    idr(builder, sps, pps, content, 90000)
+    ue = bits.ue_code
+    se = bits.se_code
+    token = bits.coeff_token_code
+    coded = ue(0) + se(0) + se(0)
+    errors = [
+        (SLICE_P, 1, 'mb_type 31', ue(31)),
+        (SLICE_I, 1, 'mb_type 26 in an I slice', ue(26)),
+        (SLICE_P, 1, 'sub_mb_type 4', ue(3) + ue(0) + ue(1) + ue(2) + ue(4)),
+        (SLICE_P, 3, 'ref_idx_l0 3 with three active references', ue(0) + ue(3)),
+        (SLICE_P, 1, 'mvd_l0 40000', ue(0) + se(40000) + se(0)),
+        (SLICE_P, 1, 'coded_block_pattern code 48', ue(0) + se(0) + se(0) + ue(48)),
+        (SLICE_P, 1, 'mb_qp_delta 26', ue(0) + se(1) + se(1) + bits.cbp_code(1, False) + se(26)),
+        (SLICE_P, 1, 'intra_chroma_pred_mode 4', ue(5) + '1' * 16 + ue(4)),
+    ]
+    # residual errors follow one P_Skip, so that every block sees nC 0
+    first_errors = [
+        (SLICE_P, 1, 'run_before 8 with zerosLeft 7', coded + bits.cbp_code(1, False) + se(0)
+         + token(0, 2, 2) + '00' + bits.total_zeros_code(2, 7, 16)
+         + bits.run_before_code(7, 8)),
+        (SLICE_P, 1, 'total_zeros 15 in a chroma AC block', coded
+         + bits.cbp_code(0x20, False) + se(0) + token(-1, 0, 0) * 2 + token(0, 1, 1) + '0'
+         + bits.total_zeros_code(1, 15, 16)),
+        (SLICE_P, 1, 'TotalCoeff 16 in a chroma AC block', coded
+         + bits.cbp_code(0x20, False) + se(0) + token(-1, 0, 0) * 2 + token(0, 16, 0)),
+        (SLICE_P, 1, 'coeff_token of 20 zeros', coded + bits.cbp_code(1, False) + se(0)
+         + '0' * 20 + '1'),
+    ]
+    for index, (kind, refs, text, code) in enumerate(errors + first_errors, 1):
+        if index > len(errors):
+            position = 1
+            mbs = [Mb('skip')]
+        else:
+            position = builder.rng.randrange(2, size - 1)
+            mbs = gen.random_mbs(content, kind, size, refs_active=refs)[:position]
+        mbs.append(Mb('i4x4' if kind == SLICE_I else 'p16x16', corrupt=code))
+        spec = SliceSpec(pps, kind, 0, mbs, frame_num=index, poc_lsb=2 * index,
+                         num_ref_idx=refs if kind == SLICE_P and refs > 1 else None)
+        nals, _ = builder.picture(sps, [spec], aud=1)
+        builder.send(nals, 90000 + index * FRAME_TICKS)
+        builder.notes.append('picture %d: %s at macroblock %d' % (index, text, position))
+    count = len(errors) + len(first_errors)
+    closing_picture(builder, sps, pps, count + 1, 90000 + (count + 1) * FRAME_TICKS,
+                    poc=2 * count + 2)
+    builder.notes.append('pictures are counted from 0, the IDR picture')
+    builder.registers[REG_RESIDUAL_LEVEL] = 0xFFFFFF
+    builder.registers[REG_PICTURE_LEVEL] = 0xFFFFFF
+    return builder
+
+
+def dense_block(rng, total, ones, size=16, span=None):
+    """total coefficients, ones of them trailing ones, the last one at span - 1."""
+    span = span or rng.randint(total, size)
+    positions = sorted([span - 1] + rng.sample(range(span - 1), total - 1))
+    values = []
+    for order in range(total):
+        if order < ones:
+            values.append(rng.choice((1, -1)))
+        elif order == ones:
+            values.append(rng.choice((2, -2, 3, -4, 6, -9)))
+        else:
+            values.append(rng.choice((1, -1, 2, -3, 5, -8, 14, -25, 60)))
+    coeffs = [0] * size
+    for position, value in zip(reversed(positions), values):
+        coeffs[position] = value
+    return coeffs
+
+
+def random_dense(rng, low, high, size=16):
+    total = rng.randint(low, high)
+    if total == 0:
+        return [0] * size
+    return dense_block(rng, total, rng.randint(0, min(3, total)), size)
+
+
+def case_dense_blocks():
+    builder = Builder('dense_blocks', 119, 'luma blocks of 1 to 16 coefficients with 0 to 3 '
+                      'trailing ones at every nC range, TotalCoeff 13 to 15 with every '
+                      'total_zeros, run_before up to 14, and chroma DC blocks of every '
+                      'coeff_token')
+    builder.notes.append('in each macroblock the 4x4 blocks alternate between dense ones and '
+                         'sparse ones, so the dense ones see a small nC and the sparse ones a '
+                         'large one; the sparse range changes from picture to picture')
+    sps = gen.Sps(sps_id=2, width_mbs=4, height_mbs=3)
+    pps = gen.Pps(5, sps, pic_init_qp=26)
+    content = builder.content(level=1.0, field=(1, 3))
+    rng = builder.rng
+    size = sps.width_mbs * sps.height_mbs
+    patterns = [((9, 16), (0, 1)), ((9, 16), (2, 4)), ((8, 16), (4, 7)), ((8, 16), (8, 16)),
+                ((13, 15), (0, 3)), ((1, 4), (9, 16))]
+
+    def chroma_dc():
+        total = rng.randint(1, 4)
+        return dense_block(rng, total, rng.randint(0, min(3, total)), 4)
+
+    def macroblock(kind, address, dense, sparse):
+        if kind == 'i4x4':
+            mb = Mb(kind, modes='random', chroma_mode='random')
+        else:
+            mb = Mb(kind, refs=[0], mvs=[content.vector()])
+        column = address % sps.width_mbs
+        for block in range(16):
+            x4, y4 = gen.LUMA_BLOCK_XY[block]
+            if (column * 4 + x4 + y4) % 2 == 0:
+                low, high = dense
+                total = rng.randint(low, high)
+                if low == 13:
+                    mb.luma[block] = dense_block(rng, total, rng.randint(0, 3),
+                                                 span=total + rng.randint(0, 16 - total))
+                else:
+                    mb.luma[block] = random_dense(rng, low, high)
+            elif sparse == (0, 3) and rng.random() < 0.7:
+                mb.luma[block] = dense_block(rng, 2, rng.randint(0, 2),
+                                             span=rng.randint(8, 16))
+            else:
+                mb.luma[block] = random_dense(rng, *sparse)
+        mb.chroma_dc = [chroma_dc(), chroma_dc()]
+        if rng.random() < 0.5:
+            mb.chroma_ac = [[random_dense(rng, 0, 6, 15) for _ in range(4)] for _ in range(2)]
+        return mb
+
+    start(builder)
+    dense, sparse = patterns[0]
+    mbs = [macroblock('i4x4', address, dense, sparse) for address in range(size)]
+    specs = [SliceSpec(pps, SLICE_I, 0, mbs, idr=True, nal_ref_idc=3)]
+    nals, _ = builder.picture(sps, specs, aud=0, nals_before=[sps.nal(), pps.nal()])
+    builder.send(nals, 90000, 90000, random_access=True)
+    for frame_num, (dense, sparse) in enumerate(patterns[1:], 1):
+        mbs = [macroblock('p16x16', address, dense, sparse) for address in range(size)]
+        p_picture(builder, sps, pps, content, frame_num, 90000 + frame_num * FRAME_TICKS,
+                  poc=2 * frame_num, mbs=mbs, slices=1 + frame_num % 2)
+    closing_picture(builder, sps, pps, len(patterns), 90000 + len(patterns) * FRAME_TICKS,
+                    poc=2 * len(patterns))
+    builder.registers[REG_RESIDUAL_LEVEL] = 0xFFFFFF
+    builder.registers[REG_PICTURE_LEVEL] = 0xFFFFFF
+    return builder
+
 
 CASES = {
     'workload': case_workload,
@@ -796,6 +1056,9 @@ CASES = {
     'pes_stuffing': case_pes_stuffing,
     'scaling_lists': case_scaling_lists,
     'full_blocks': case_full_blocks,
+    'slice_headers': case_slice_headers,
+    'slice_data_errors': case_slice_data_errors,
+    'dense_blocks': case_dense_blocks,
 }
 
 
