@@ -60,7 +60,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_bench
 
 ci-flow: synth
 	$(MAKE) place
