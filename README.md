@@ -87,7 +87,7 @@ Test command (what CI runs):
 
     make ci
 
-It runs the model's self-tests, the sign-off bench and mutation check,
+It runs the model's self-tests, the sign-off bench, coverage and mutation checks,
 the long-header run at windows 48 and 64, synthesis and the flow
 through placement with its checks, the floorplan check and its failure on
 broken layouts, the equivalence proof and the early sign-off, and ends with
