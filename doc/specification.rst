@@ -145,7 +145,9 @@ on macroblock n, the encoder and the output side work on macroblock n-1.
 The decoder takes one macroblock-layer syntax element per cycle from the
 bit window. Every macroblock-layer code is at most 32 bits (mvd 31,
 CAVLC levels 32 with level_prefix 17, coeff_token 16), so one window of
-BIT_WINDOW bits holds the next code. Header codes can be longer (idr_pic_id
+BIT_WINDOW bits holds the next code. A level_prefix above 17, which 8-bit
+High-profile streams could need for levels above about 14,000, is a syntax
+error and ends the slice. Header codes can be longer (idr_pic_id
 65535 takes 33 bits, offset_for_non_ref_pic of -2^31 takes 65), so an
 Exp-Golomb code longer than the window is decoded in two steps: the zero
 prefix is counted and dropped, the window is refilled and the suffix is
