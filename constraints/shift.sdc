@@ -20,15 +20,50 @@ create_generated_clock -name scan_grp3 -source [get_ports core_clk] -edges {7 8 
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The scan flops check their data pins whatever scan_en holds. Every scan
+# flop loads its scan input here, so functional paths are timed in the
+# other modes only, and the shared scan input pads' functional loads are
+# not timed against the group clocks.
+set_disable_timing -from CLK -to D [get_lib_cells */sg13g2_sdf*]
+
 source [file join [file dirname [info script]] common.sdc]
 
 # tester
-set tester_delay [expr {0.25 * $core_period}]
-set tester_inputs [get_ports {ts_in_valid ts_in_sync ts_in_err ts_in_data[*] spi_cs_n spi_mosi}]
+# Each group shifts once in four core periods, so the tester drives a scan
+# input and strobes an output once a group period. Each scan input and
+# every clocked output is timed against the group clock of the scan flop
+# that it meets, found through the scan muxes that the case analysis above
+# selects.
+set tester_share 0.25
+proc scan_port_clock {pins pin_name} {
+    foreach pin $pins {
+        if {[get_property $pin lib_pin_name] ne $pin_name} {
+            continue
+        }
+        set flop [get_cells -of_objects $pin]
+        if {[string match sg13g2_sdf* [get_property $flop ref_name]]} {
+            return [get_property [get_pins -of_objects $flop -filter "is_register_clock==1"] clocks]
+        }
+    }
+    error "no scan flop behind [get_full_name [lindex $pins 0]]"
+}
+foreach port [get_ports {ts_in_data[*]}] {
+    set group [scan_port_clock [get_fanout -from $port -endpoints_only -flat] SCD]
+    set group_delay [expr {$tester_share * [get_property $group period]}]
+    set_input_delay -clock $group -max $group_delay $port
+    set_input_delay -clock $group -min 0.0 $port
+}
+foreach port [get_ports {ts_out_clk ts_out_valid ts_out_sync ts_out_data[*] spi_miso}] {
+    set group [scan_port_clock [get_fanin -to $port -startpoints_only -flat] CLK]
+    set group_delay [expr {$tester_share * [get_property $group period]}]
+    set_output_delay -clock $group -max $group_delay $port
+    set_output_delay -clock $group -min 0.0 $port
+}
+
+# the other inputs against the core clock
+set tester_delay [expr {$tester_share * $core_period}]
+set tester_inputs [get_ports {ts_in_valid ts_in_sync ts_in_err spi_cs_n spi_mosi}]
 set_input_delay -clock core_clk -max $tester_delay $tester_inputs
 set_input_delay -clock core_clk -min 0.0 $tester_inputs
-set tester_outputs [get_ports {ts_out_* spi_miso}]
-set_output_delay -clock core_clk -max $tester_delay $tester_outputs
-set_output_delay -clock core_clk -min 0.0 $tester_outputs
 
 source [file join [file dirname [info script]] asynchronous.sdc]
