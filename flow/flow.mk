@@ -84,12 +84,12 @@ KIT_KLAYOUT_ENV = KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2
 # Activ fill is slow on large dies, and its metal fill leaves the routed
 # core under the local density limit.
 gds: build/gds/toulon_chip.gds
-build/gds/toulon_chip.gds: build/route/toulon_chip.def scripts/stream_gds.py scripts/fill_feol.py scripts/fill_metal.py
+build/gds/toulon_chip.gds build/gds/bondpad_70x70.gds &: build/route/toulon_chip.def scripts/stream_gds.py scripts/fill_feol.py scripts/fill_metal.py
 	rm -rf build/gds
 	mkdir -p build/gds
 	$(KIT_KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r scripts/stream_gds.py -rd design=$< \
 	    -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" -rd layer_map=$(KIT_KLAYOUT)/tech/sg13g2.map \
-	    -rd output=build/gds/streamed.gds > build/gds/stream.log 2>&1 || { tail -n 20 build/gds/stream.log; exit 1; }
+	    -rd output=build/gds/streamed.gds -rd bondpad_output=build/gds/bondpad_70x70.gds > build/gds/stream.log 2>&1 || { tail -n 20 build/gds/stream.log; exit 1; }
 	! grep -q 'cells without layout' build/gds/stream.log
 	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $<); \
 	$(KIT_KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \

@@ -27,6 +27,7 @@ config.lef_files = lefs.split()  # noqa: F821
 config.read_lef_with_def = False
 config.macro_layout_files = layouts.split()  # noqa: F821
 pads = bondpad_layout()
+pads.write(bondpad_output)  # noqa: F821
 config.macro_layouts = [pads]
 config.macro_resolution_mode = 0
 config.produce_cell_outlines = False
