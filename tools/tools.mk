@@ -65,6 +65,19 @@ $(PLACED_NETLIST): $(PLACED_DEF) tools/hooks/write_netlist.tcl
 	PLACED_DEF=$(PLACED_DEF) NETLIST_OUT=$@ $(PNR) -no_splash -exit tools/hooks/write_netlist.tcl > $@.log 2>&1 \
 	    || { tail -n 20 $@.log; exit 1; }
 
+# netlist of the routed design, for simulation and the hand-off
+FINAL_DEF ?= build/route/toulon_chip.def
+FINAL_NETLIST ?= build/final/toulon_chip.v
+.PHONY: final-netlist
+final-netlist: $(FINAL_NETLIST)
+$(FINAL_NETLIST): $(FINAL_DEF) tools/hooks/write_netlist.tcl
+	mkdir -p $(dir $@)
+	PLACED_DEF=$(FINAL_DEF) NETLIST_OUT=$@ $(PNR) -no_splash -exit tools/hooks/write_netlist.tcl > $@.log 2>&1 \
+	    || { tail -n 20 $@.log; exit 1; }
+
+# gate-level simulations
+-include tools/sim.mk
+
 # checks of the placed design, one session a mode
 .PHONY: placed-checks
 placed-checks: $(PLACED_DEF)
