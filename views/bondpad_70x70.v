@@ -1,5 +1,5 @@
 module bondpad_70x70 (
-    inout wire pad
+    input wire pad
 );
 
 endmodule
