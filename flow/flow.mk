@@ -45,6 +45,12 @@ check_floorplan: build/place/toulon_chip.def
 	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/place/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(pass|FAIL) |^floorplan check' build/place/check_floorplan.log; exit $$status
 
+# the same check on the routed layout, whose chains pass hold and repair buffers
+.PHONY: check_routed
+check_routed: build/route/toulon_chip.def
+	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/route/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(pass|FAIL) |^floorplan check' build/route/check_floorplan.log; exit $$status
+
 check_floorplan_bad: build/place/toulon_chip.def
 	OPENROAD="$(OPENROAD)" tests/flow_check/bad_inputs.sh $< build/flow_check
 

@@ -334,15 +334,17 @@ proc loads {net {parity 0}} {
   return $found
 }
 
-# nets on the way from a chain's last flop, through buffers only
-proc chain_tail {net} {
-  set nets [list $net]
+# nets on the way from a chain's last flop, through buffers and inverters,
+# each with the number of inversions on the way
+proc chain_tail {net {parity 0}} {
+  set nets [list [list $net $parity]]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [repeater $inst] == 0} {
-      set out [[$inst findITerm X] getNet]
+    set invert [repeater $inst]
+    if {[$iterm isInputSignal] && $invert >= 0} {
+      set out [[$inst findITerm [expr {$invert ? "Y" : "X"}]] getNet]
       if {$out ne "NULL"} {
-        lappend nets {*}[chain_tail $out]
+        lappend nets {*}[chain_tail $out [expr {$parity ^ $invert}]]
       }
     }
   }
@@ -437,13 +439,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set reaches 0
   foreach candidate [chain_tail [[$last findITerm Q] getNet]] {
-    if {$candidate eq "NULL"} {
+    lassign $candidate tail_net parity
+    if {$tail_net eq "NULL"} {
       continue
     }
-    foreach iterm [$candidate getITerms] {
+    foreach iterm [$tail_net getITerms] {
       if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq $scan_out_pin &&
           [string match [format $scan_out_mux $chain] [plain [[$iterm getInst] getName]]]} {
-        set reaches 1
+        if {$parity} {
+          lappend end_faults "chain $chain reaches [format $scan_out_mux $chain]/$scan_out_pin inverted"
+        } else {
+          set reaches 1
+        }
       }
     }
   }
