@@ -23,6 +23,8 @@ SIGNOFF_CONFIG = signoff/toulon_chip.toml
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/checks.mk
+-include flow/power.mk
 
 .PHONY: synth ci ci-bench ci-flow ci-early model-check cases
 
@@ -68,3 +70,32 @@ ci-flow: synth
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
+
+# sign-off: every result rebuilt to the GDS, then the sign-off command and
+# the project's own checks. An own check that fails passes here only while
+# signoff/pending lists it under its own name.
+OWN_CHECKS = check_routed four_state scan_sim clock_check hold_share utilization tm2_spacing ir_func ir_shift
+OWN_BAD_CHECKS = four_state_bad scan_sim_bad clock_check_bad hold_share_bad utilization_bad tm2_spacing_bad ir_bad
+SIGNOFF_OUT ?= build/signoff/toulon_chip
+
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) synth
+	$(MAKE) gds final-netlist route_timing
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) > build/signoff.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SKIP) |^SIGNOFF' build/signoff.log; \
+	    $(MAKE) own-checks || status=1; exit $$status
+
+own-checks:
+	@mkdir -p build/own_checks
+	@status=0; \
+	for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
+	    if $(MAKE) $$check > build/own_checks/$$check.log 2>&1; then \
+	        echo "pass  $$check"; \
+	    elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
+	        echo "open  $$check (signoff/pending)"; \
+	    else \
+	        echo "FAIL  $$check (build/own_checks/$$check.log)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
