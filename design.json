@@ -20,6 +20,7 @@
     "rtl/clock_mux.v",
     "rtl/sync_cell.v",
     "rtl/reset_sync.v",
+    "rtl/reset_mux.v",
     "rtl/bit_window.v",
     "rtl/cavlc_bit_writer.v",
     "rtl/coded_block_pattern_decoder.v",
@@ -91,7 +92,13 @@
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "sg13g2_IOPadIn",
+    "sg13g2_IOPadOut16mA",
+    "sg13g2_IOPadVdd",
+    "sg13g2_IOPadVss",
+    "sg13g2_IOPadIOVdd",
+    "sg13g2_IOPadIOVss"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
