@@ -2,8 +2,12 @@
 # Every port meets a pad, so the mode files give port delays from the
 # clock's edge at its pin, as sign-off times pad ports, and not from the
 # registers' mean clock arrival.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X \
-    [get_ports {core_clk rst_n test_mode scan_en ts_in_* spi_sck spi_cs_n spi_mosi}]
+# The hand-off timing views are written without the board's drivers, which
+# the integrator sets.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X \
+        [get_ports {core_clk rst_n test_mode scan_en ts_in_* spi_sck spi_cs_n spi_mosi}]
+}
 set_load 10.0 [get_ports {ts_out_* spi_miso irq}]
 
 # margins

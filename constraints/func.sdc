@@ -24,14 +24,17 @@ set_case_analysis 0 [get_ports scan_en]
 
 # The timer passes every input of a mux whose select is constant. The clock
 # muxes would let the group clocks reach the ts input and register port
-# flops, and the scan output muxes would time the chain ends as ts output
-# data, so the inputs that this mode leaves unselected are cut.
+# flops, the scan output muxes would time the chain ends as ts output data,
+# and the reset bypass muxes would carry the raw reset past its
+# synchronizers, so the inputs that this mode leaves unselected are cut.
 set_disable_timing -from A1 -to X \
     [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" *u_mux_ts_in*]
 set_disable_timing -from A1 -to X \
     [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" *u_mux_spi*]
 set_disable_timing -from A1 -to X \
     [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" *u_scan_output*]
+set_disable_timing -from A1 -to X \
+    [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" *u_bypass*]
 
 # The scan flops check their scan data pins whatever scan_en holds, so the
 # chains would time scan inputs and links between domains as functional
