@@ -83,6 +83,7 @@ GDS_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_
 GDS_LEFS = $(addprefix $(PLATFORM_LEF)/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
     $(foreach macro,$(GDS_MACROS),$(KIT_REF_DIR)/sg13g2_sram/lef/$(macro).lef)
 GDS_LAYOUTS = $(KIT_REF_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF_DIR)/sg13g2_io/gds/sg13g2_io.gds \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
     $(foreach macro,$(GDS_MACROS),$(KIT_REF_DIR)/sg13g2_sram/gds/$(macro).gds)
 KIT_KLAYOUT_ENV = KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2
 
@@ -90,12 +91,12 @@ KIT_KLAYOUT_ENV = KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2
 # Activ fill is slow on large dies, and its metal fill leaves the routed
 # core under the local density limit.
 gds: build/gds/toulon_chip.gds
-build/gds/toulon_chip.gds build/gds/bondpad_70x70.gds &: build/route/toulon_chip.def scripts/stream_gds.py scripts/fill_feol.py scripts/fill_metal.py
+build/gds/toulon_chip.gds: build/route/toulon_chip.def scripts/stream_gds.py scripts/fill_feol.py scripts/fill_metal.py
 	rm -rf build/gds
 	mkdir -p build/gds
 	$(KIT_KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r scripts/stream_gds.py -rd design=$< \
 	    -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" -rd layer_map=$(KIT_KLAYOUT)/tech/sg13g2.map \
-	    -rd output=build/gds/streamed.gds -rd bondpad_output=build/gds/bondpad_70x70.gds > build/gds/stream.log 2>&1 || { tail -n 20 build/gds/stream.log; exit 1; }
+	    -rd output=build/gds/streamed.gds > build/gds/stream.log 2>&1 || { tail -n 20 build/gds/stream.log; exit 1; }
 	! grep -q 'cells without layout' build/gds/stream.log
 	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $<); \
 	$(KIT_KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$die -rd height=$$die \
@@ -119,3 +120,31 @@ gds_density: build/gds/toulon_chip.gds
 	    --density_only --density_thr=$(DENSITY_THREADS) --run_dir=$(abspath build/gds/density) \
 	    > $(abspath build/gds/density.log) 2>&1; status=$$?; \
 	    grep -E 'Density %|Violated rules' $(abspath build/gds/density.log); exit $$status
+
+# hand-off views: GDS, abstract, a timing view and SPEF a corner, netlist, constraints
+HANDOFF_DIR = build/handoff
+.PHONY: handoff
+handoff: build/gds/toulon_chip.gds build/route/toulon_chip.odb flow/handoff.tcl
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	    FLOW_THREADS=$(FLOW_THREADS) FLOW_IN=build/route HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_DIR) \
+	        $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp build/gds/toulon_chip.gds constraints/*.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+# antenna rules with diodes counted only where they join the gate's own net
+# below the layer checked: a run-time copy of the kit's deck, about 25 minutes
+KIT_DRC_DECKS = $(KIT_KLAYOUT)/tech/drc/rule_decks
+.PHONY: antenna_strict
+antenna_strict: build/gds/toulon_chip.gds
+	rm -rf build/antenna_strict
+	mkdir -p build/antenna_strict
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > build/antenna_strict/strict.drc
+	! cmp -s $(KIT_DRC_DECKS)/antenna.drc build/antenna_strict/strict.drc
+	$(KLAYOUT) -b -r build/antenna_strict/strict.drc -rd input=$(abspath $<) -rd topcell=toulon_chip \
+	    -rd report=build/antenna_strict/antenna.lyrdb > build/antenna_strict/antenna.log 2>&1
+	items=$$(grep -c '<item>' build/antenna_strict/antenna.lyrdb); echo "antenna_strict: $$items markers"; test $$items -eq 0

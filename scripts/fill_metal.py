@@ -58,7 +58,12 @@ for x in range(die.left, die.right, window):
             if (taken & db.Region(box)).area() >= LEAST_COVER * box.area():
                 continue
             room = (area - taken.sized(um(CLEARANCE)) - trans - srams).sized(-half).sized(half)
-            fill = (room & squares).sized(-half).sized(half)
+            fill = (room & squares).sized(-half).sized(half).merged()
+            # cutting at the squares can leave steps and notches under the
+            # fill rules' width and space, so those pieces are dropped
+            narrow = fill.width_check(um(WIDTH)).polygons()
+            close = fill.space_check(um(GAP)).polygons()
+            fill -= fill.interacting(narrow + close)
             top.shapes(layout.layer(metal, 22)).insert(fill)
             added[metal] += fill.area() * dbu * dbu
 
