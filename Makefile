@@ -25,6 +25,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/power.mk
+-include tools/power_sim.mk
 
 .PHONY: synth ci ci-bench ci-flow ci-early model-check cases
 
