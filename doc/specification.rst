@@ -393,6 +393,12 @@ direction would let data pass through two flops in one shift cycle, which
 static timing does not flag, so the scan script refuses it. Fine-grained
 clock gates use the scan-enabled gate cell with scan_en on its test input.
 
+Each group shifts once in four core periods, so the tester drives each scan
+input and strobes each output once a group period, on the timing of the
+group whose flop the port meets, with 25% of the 40 ns period for itself.
+The shift constraints time the ports so. In capture the tester's share is
+25% of the 40 ns capture period.
+
 Targets
 -------
 
@@ -414,3 +420,23 @@ Targets
      - 2% per rail
    * - Cycles per macroblock over one row (workload)
      - 400
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 6963854, the last change to ``rtl/``, and
+the layout, the sign-off run and the project's own checks are built from
+it. A later change to the RTL needs a reason from a report, a review or a
+failing test. The table lists the change that the first whole sign-off
+run called for before the freeze, and lists any later one with its reason
+in the same way.
+
+===========  ==============================================================
+commit       reason
+===========  ==============================================================
+6963854      The sign-off crossing check found the raw rst_n at 161 core
+             and 49 ts input registers in functional mode: synthesis had
+             merged the reset synchronizers' test bypass into logic that
+             joins rst_n to the reset tree. The bypass is now one kept mux
+             cell, deselected by the functional constraints.
+===========  ==============================================================
