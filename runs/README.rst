@@ -22,4 +22,7 @@ clock_tree_first           clock tree        +0.819    0.000      -1.479  n/a   
 route_setup_modes          detailed route    -0.482    -10.403    +0.015  n/a       0      n/a
 routed_first               detailed route    +0.495    0.000      +0.108  1 edge    0      874,978
 gds_fill                   GDS, fill         +0.495    0.000      +0.108  1 edge    0      874,978
+shift_group_strobe         detailed route    +0.822    0.000      +0.056  n/a       0      n/a
+signoff_first              sign-off (part)   +0.643    0.000      +0.088  n/a       6,772  879,040
+signoff_second             sign-off          +0.407    0.000      +0.078  n/a       0      884,342
 =========================  ================  ========  =========  ======  ========  =====  ==========
