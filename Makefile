@@ -78,12 +78,13 @@ ci-early:
 OWN_CHECKS = check_routed four_state scan_sim clock_check hold_share utilization tm2_spacing ir_func ir_shift
 OWN_BAD_CHECKS = four_state_bad scan_sim_bad clock_check_bad hold_share_bad utilization_bad tm2_spacing_bad ir_bad
 SIGNOFF_OUT ?= build/signoff/toulon_chip
+SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds final-netlist route_timing
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) > build/signoff.log 2>&1; \
+	mkdir -p build; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > build/signoff.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SKIP) |^SIGNOFF' build/signoff.log; \
 	    $(MAKE) own-checks || status=1; exit $$status
 
