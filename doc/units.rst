@@ -229,29 +229,29 @@ Both sides use the same request signals, with prefix ``mvreq_in_`` or
 ``mvreq_out_``. A request is held with ``valid`` high until ``done`` pulses
 for one cycle; the answer fields are valid in that cycle.
 
-=============  =====  ======================================================
-signal         width  meaning
-=============  =====  ======================================================
-valid          1      request held until done
-done           1      (predictor) request finished
-op             2      0 start macroblock, 1 partition, 2 skip, 3 end
-bank           1      coefficient bank of the macroblock
-mb_x, mb_y     7, 7   position (start)
-width          7      PicWidthInMbs (start)
-first_mb       13     first_mb_in_slice (start); a neighbour is available
-                      when inside the picture and its address is at least this
-intra          1      intra macroblock (start); its vectors read as refIdx -1
-x4, y4         2, 2   top-left 4x4 block of the partition
-w4, h4         3, 3   width and height in 4x4 blocks (1, 2, 4)
-shape          2      0 16x16, 1 16x8, 2 8x16, 3 8x8 or smaller
-ref_idx        5      refIdx of the partition
-mvd_x, mvd_y   16,16  input side: decoded mvd
-as_skip        1      output side, op 3: the macroblock leaves as P_Skip
-skip_ok        1      output side answer to op 2
-pred_x, pred_y 16,16  output side answer to op 2: output skip predictor
-out_mvd_x, _y  16,16  output side answer to op 1: mvd against the output
-                      predictor
-=============  =====  ======================================================
+===============  =====  ======================================================
+signal           width  meaning
+===============  =====  ======================================================
+valid            1      request held until done
+done             1      (predictor) request finished
+op               2      0 start macroblock, 1 partition, 2 skip, 3 end
+bank             1      coefficient bank of the macroblock
+mb_x, mb_y       7, 7   position (start)
+width            7      PicWidthInMbs (start)
+first_mb         13     first_mb_in_slice (start); a neighbour is available
+                        when inside the picture and its address is at least this
+intra            1      intra macroblock (start); its vectors read as refIdx -1
+x4, y4           2, 2   top-left 4x4 block of the partition
+w4, h4           3, 3   width and height in 4x4 blocks (1, 2, 4)
+shape            2      0 16x16, 1 16x8, 2 8x16, 3 8x8 or smaller
+ref_idx          5      refIdx of the partition
+mvd_x, mvd_y     16,16  input side: decoded mvd
+as_skip          1      output side, op 3: the macroblock leaves as P_Skip
+skip_ok          1      output side answer to op 2
+pred_x, pred_y   16,16  output side answer to op 2: output skip predictor
+out_mvd_x, _y    16,16  output side answer to op 1: mvd against the output
+                        predictor
+===============  =====  ======================================================
 
 On the input side, op 2 (skip) fills the macroblock with the input skip
 predictor and op 1 adds mvd to the input predictor of the partition. On

@@ -14,27 +14,27 @@ that point (sdc, exceptions, gatesim, drc, ir) are not a clean reading of
 one layout, and the run was stopped before its RTL check. What it found
 before and apart from that:
 
-==========  ==========================================================  ==================================
-check       finding                                                     fix
-==========  ==========================================================  ==================================
-design      the pad cells that the RTL instantiates are not in          listed in design.json
-            design.json's macros
-equiv       7,536 registers' next states differ from the synthesized    ``[[inserted]]`` with scan_en held
-            netlist: the scan chains are stitched after placement      at 0
-crossings   4,952 crossings in func and 7,064 in capture with no        entries by scheme, and the reset
-            entry, among them the raw rst_n at 161 core and 49          bypass as one kept mux cell
-            ts input registers past their synchronizers                (RTL, commit 6963854)
-routing     32 signal ports above Metal5: each is a bond pad's          pending row (tool)
-            TopMetal2 plate
-lvs         the bond pad layout drawn from the kit's bondpad cell      the flow platform's layout
-            has no Metal2 under its LEF pin
-drc         6,495 fill markers (MxFil.a1, MxFil.b on Metal2 to          fill pieces under the rules are
-            Metal5) from the project's top-up fill, and 277 Pad.fR     dropped; Pad.fR read again on
-            exit-length markers at the bond pads                        the platform's bond pad
-gatesim     the resets run fails on the routed netlist from every       the bench flushes the chains
-            start: its shift-mode checks expect functional traffic,     first and keeps the functional
-            which stitched flops do not carry                          shift checks for the RTL
-==========  ==========================================================  ==================================
+- design: the pad cells that the RTL instantiates were not in
+  design.json's macros. They are listed now.
+- equiv: 7,536 registers' next states differed from the synthesized
+  netlist, since the scan chains are stitched after placement. The
+  configuration now lists the scan as inserted, with scan_en held at 0.
+- crossings: 4,952 crossings in func and 7,064 in capture had no entry,
+  among them the raw rst_n at 161 core and 49 ts input registers past
+  their synchronizers. Entries by scheme were added, and the reset bypass
+  became one kept mux cell (RTL, commit 6963854).
+- routing: 32 signal ports above Metal5, each a bond pad's TopMetal2
+  plate. This stands as a pending row against the command.
+- lvs: the bond pad layout drawn from the kit's bondpad cell had no Metal2
+  under its LEF pin. The flow platform's layout replaces it.
+- drc: 6,495 fill markers (MxFil.a1 and MxFil.b on Metal2 to Metal5) from
+  the project's top-up fill, and 277 Pad.fR exit-length markers at the
+  bond pads. Fill pieces under the rules are now dropped, and Pad.fR was
+  read again on the platform's bond pad.
+- gatesim: the resets run failed on the routed netlist from every start,
+  because its shift-mode checks expect functional traffic, which stitched
+  flops do not carry. The bench now flushes the chains first and keeps the
+  functional shift checks for the RTL.
 
 Passed: lock, size, structure, placement, grid, antenna, bench (17
 runs), coverage, mutants (96.7% of all, 90.0% of control), macros,
