@@ -25,4 +25,5 @@ gds_fill                   GDS, fill         +0.495    0.000      +0.108  1 edge
 shift_group_strobe         detailed route    +0.822    0.000      +0.056  n/a       0      n/a
 signoff_first              sign-off (part)   +0.643    0.000      +0.088  n/a       6,772  879,040
 signoff_second             sign-off          +0.407    0.000      +0.078  n/a       0      884,342
+signoff_third              sign-off, open    +0.407    0.000      +0.078  n/a       0      884,342
 =========================  ================  ========  =========  ======  ========  =====  ==========
