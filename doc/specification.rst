@@ -269,6 +269,35 @@ the capture burst before. Its two flops are not scanned. In shift and
 capture, clock muxes put the ts_in and spi flops on the clock of their
 group.
 
+Groups are formed by unit, and by register bank where a unit is too large
+for one group, so that each holds a quarter of the scanned flops within
+10%. The motion-vector predictor alone holds more than that, so bank 1 of
+its vector store (16 blocks and 4 quadrant references) joins group 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Group
+     - Units
+     - Scanned flops
+   * - 0
+     - ts_input, ts_demux, nal_parser
+     - 1,966
+   * - 1
+     - syntax_decoder, spi_regs, bank 1 of the mv_predictor vector store
+     - 1,918
+   * - 2
+     - mv_predictor (the rest), rate_control, clock_reset
+     - 1,908
+   * - 3
+     - cavlc_encoder, ts_packetizer
+     - 1,763
+
+The counts are those of the scan report of the layout flow at the RTL of
+the group change, out of 7,555 scanned flops (a quarter is 1,889, and 10%
+of it is 189).
+
 The TS output registers are clocked by ts_out_launch and launch on its
 rising edge. The forwarded ts_out_clk rises three core cycles later, which
 gives the board 25 ns of setup window against its 15 ns budget and 8.3 ns
@@ -384,13 +413,13 @@ route on Metal1 to Metal5.
 Test
 ----
 
-Full scan with eight chains, two per clock group where the counts allow.
-Scan data share the TS data pads: in shift, ts_in_data[k] is scan input k
-and ts_out_data[k] is scan output k. Where balancing moves a chain across
-groups, it passes from a later group to an earlier one (3 to 2 to 1 to 0),
-so each crossing has 10 ns of hold margin and 30 ns of setup. The other
-direction would let data pass through two flops in one shift cycle, which
-static timing does not flag, so the scan script refuses it. Fine-grained
+Full scan with eight chains, two within each clock group: chains 2g and
+2g+1 hold the flops of group g, cut in location order into two halves of
+equal length. Scan data share the TS data pads: in shift, ts_in_data[k] is
+scan input k and ts_out_data[k] is scan output k. No chain crosses groups,
+and the floorplan check fails a chain that does. A crossing from an earlier
+group to a later one would let data pass through two flops in one shift
+cycle, which static timing does not flag. Fine-grained
 clock gates use the scan-enabled gate cell with scan_en on its test input.
 
 Each group shifts once in four core periods, so the tester drives each scan

@@ -137,46 +137,43 @@ proc scan_stitch {report} {
     }
   }
 
-  # later groups first, so that every crossing runs from a later group to an earlier one
-  set sequence {}
-  for {set group [expr {$groups - 1}]} {$group >= 0} {incr group -1} {
-    lappend sequence {*}[scan_order $members($group)]
+  # each group's flops in location order, cut into its own chains
+  set per_group [expr {$scan_chains / $groups}]
+  if {$per_group * $groups != $scan_chains} {
+    error "scan: $scan_chains chains do not divide among $groups groups"
   }
-  set total [llength $sequence]
-  if {$total < $scan_chains} {
-    error "scan: $total flops for $scan_chains chains"
-  }
+  set total 0
+  for {set group 0} {$group < $groups} {incr group} {
+    set sequence [scan_order $members($group)]
+    set count [llength $sequence]
+    incr total $count
+    if {$count < $per_group} {
+      error "scan: group $group has $count flops for $per_group chains"
+    }
+    set start 0
+    for {set part 0} {$part < $per_group} {incr part} {
+      set chain [expr {$group * $per_group + $part}]
+      set length [expr {$count / $per_group + ($part < $count % $per_group)}]
+      set flops [lrange $sequence $start [expr {$start + $length - 1}]]
+      incr start $length
 
-  set start 0
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
-    set flops [lrange $sequence $start [expr {$start + $length - 1}]]
-    incr start $length
-
-    # a synchronizer's first stage may not end a chain
-    set last [expr {$length - 1}]
-    if {[scan_is_sync_first [lindex $flops $last]]} {
-      for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-        set candidate [lindex $flops $index]
-        if {$group_of($candidate) == $group_of([lindex $flops $last]) && ![scan_is_sync_first $candidate]} {
-          set flops [lreplace $flops $index $index [lindex $flops $last]]
-          set flops [lreplace $flops $last $last $candidate]
-          break
+      # a synchronizer's first stage may not end a chain
+      set last [expr {$length - 1}]
+      if {[scan_is_sync_first [lindex $flops $last]]} {
+        for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+          set candidate [lindex $flops $index]
+          if {![scan_is_sync_first $candidate]} {
+            set flops [lreplace $flops $index $index [lindex $flops $last]]
+            set flops [lreplace $flops $last $last $candidate]
+            break
+          }
+        }
+        if {[scan_is_sync_first [lindex $flops $last]]} {
+          error "scan: chain $chain can only end on a synchronizer's first stage"
         }
       }
-      if {[scan_is_sync_first [lindex $flops $last]]} {
-        error "scan: chain $chain can only end on a synchronizer's first stage"
-      }
+      set chain_flops($chain) $flops
     }
-
-    set previous -1
-    foreach inst $flops {
-      if {$previous >= 0 && $group_of($inst) > $previous} {
-        error "scan: chain $chain would pass from group $previous to the later group $group_of($inst)"
-      }
-      set previous $group_of($inst)
-    }
-    set chain_flops($chain) $flops
   }
 
   # the scan output nets: the tied data input of each output mux

@@ -108,6 +108,12 @@ set place_max_fanout 8
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+# signals route on Metal1 to Metal5 at most (specification, section Power)
+set signal_top_layer Metal5
+
+# eco on the routed database: margins of its repair
+set eco_setup_margin 0.3
+set eco_hold_margin 0.05
 
 # scan
 set scan_flop_map {
@@ -127,3 +133,4 @@ set scan_sync_first_stage {*[./]first *[./]first$*}
 set scan_band 40.0
 set scan_buffer sg13g2_buf_1
 set scan_balance 1
+set scan_group_tolerance 0.10

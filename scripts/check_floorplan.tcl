@@ -458,18 +458,50 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend end_faults "chain $chain does not end on [format $scan_out_mux $chain]/$scan_out_pin"
   }
   lappend chain_groups "$chain:[join $groups ,]"
+  set chain_group_list($chain) [join $groups ,]
 }
 set unstitched [expr {[llength $scan_flops] - $stitched}]
 if {$unstitched != 0} {
   lappend chain_faults "$unstitched clock-group flops are on no chain"
 }
-set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-if {$spread > $scan_balance} {
-  lappend chain_faults "chain lengths $lengths differ by $spread"
-}
 lappend chain_faults {*}$end_faults
 result chains [expr {[llength $chain_faults] == 0}] \
   [expr {[llength $chain_faults] ? "[llength $chain_faults] faults: [join [lrange $chain_faults 0 4] {; }]" : "$scan_chains chains of $lengths flops, groups [join $chain_groups { }]"}]
+
+# each group within its tolerance of a quarter of the flops, with its own chains of equal length
+set group_count [llength $scan_group_gates]
+set per_group [expr {$scan_chains / $group_count}]
+set group_faults {}
+for {set group 0} {$group < $group_count} {incr group} {
+  set group_size($group) 0
+}
+foreach flop $scan_flops {
+  incr group_size($group_of($flop))
+}
+set share [expr {double([llength $scan_flops]) / $group_count}]
+set sizes {}
+for {set group 0} {$group < $group_count} {incr group} {
+  lappend sizes $group_size($group)
+  if {abs($group_size($group) - $share) > $scan_group_tolerance * $share} {
+    lappend group_faults [format "group %d holds %d flops, off a share of %.0f by more than %.0f%%" \
+      $group $group_size($group) $share [expr {100 * $scan_group_tolerance}]]
+  }
+  set group_lengths {}
+  for {set part 0} {$part < $per_group} {incr part} {
+    set chain [expr {$group * $per_group + $part}]
+    set chain_in [expr {[info exists chain_group_list($chain)] ? $chain_group_list($chain) : "none"}]
+    if {$chain_in ne $group} {
+      lappend group_faults "chain $chain lies in groups $chain_in, not in group $group alone"
+    }
+    lappend group_lengths [lindex $lengths $chain]
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$group_lengths] - [tcl::mathfunc::min {*}$group_lengths]}]
+  if {$spread > $scan_balance} {
+    lappend group_faults "group $group chain lengths $group_lengths differ by $spread"
+  }
+}
+result scan_groups [expr {[llength $group_faults] == 0}] \
+  [expr {[llength $group_faults] ? "[llength $group_faults] faults: [join [lrange $group_faults 0 4] {; }]" : "groups of [join $sizes /] flops, $per_group chains within each"}]
 
 # scan enable tree
 set enable [port_net scan_en]
@@ -514,10 +546,8 @@ if {$widest > $place_max_fanout} {
 result scan_enable [expr {[llength $tree_faults] == 0}] \
   [expr {[llength $tree_faults] ? [join $tree_faults {; }] : "$reached scan enables, widest fanout $widest"}]
 
-# routing layers against the limits, and TM2.bR on the supply wires
-set limits [open $root/signoff/$design.limits.toml]
-regexp {\[routing\][^\[]*top_layer\s*=\s*"(\w+)"} [read $limits] -> top_layer
-close $limits
+# routing layers against the signal layers of the specification, and TM2.bR on the supply wires
+set top_layer $signal_top_layer
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set layer_faults {}

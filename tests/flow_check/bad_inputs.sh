@@ -46,5 +46,9 @@ expect keepout keepouts
 sed -E '0,/\( [^ ]+ SCD \)/ s/\( [^ ]+ SCD \)//' "$placed" > "$work/chain.def"
 expect chain chains
 
+# the group-1 gate renamed into group 2, so that group 2 takes both groups' flops
+sed -E 's/u_core\.u_clock_reset\.u_gate_grp1\.u_cell/u_core.u_clock_reset.u_gate_grp2.u_cell_moved/g' "$placed" > "$work/groups.def"
+expect groups scan_groups
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
