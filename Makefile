@@ -32,12 +32,13 @@ include tools/tools.mk
 synth: $(SYNTH_NETLIST)
 
 # reference model: the checker's and the model's self-tests, and the cases
-# regenerated identically from their generator
+# regenerated apart, which must equal the committed ones
 model-check:
 	python3 -m model.check --selftest
 	python3 -m model.selftest
-	python3 -m model.make_cases > build/make_cases.log
-	git diff --exit-code --stat -- tests/cases
+	rm -rf build/cases_regenerated
+	python3 -m model.make_cases --root build/cases_regenerated > build/make_cases.log
+	diff -r build/cases_regenerated tests/cases
 
 cases:
 	python3 -m model.make_cases
@@ -51,15 +52,34 @@ bench-windows:
 	done
 
 # continuous integration
-# Every step runs, and the closing line counts them.
-CI_STEPS = model-check ci-bench bench-windows ci-flow check_floorplan check_floorplan_bad $(CI_EQUIVALENCE) ci-early
+# Three lanes run side by side: the sign-off bench, the model and long-header
+# runs, and the flow with the checks on its placed design. Every step runs,
+# and the closing line counts them.
+CI_LANE_BENCH = ci-bench
+CI_LANE_MODEL = model-check bench-windows
+CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad $(CI_EQUIVALENCE) ci-early
+CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW)
+CI_LOGS = build/ci
+CI_FLOW_THREADS ?= 4
+
+ci_lane = for step in $(1); do \
+	    if $(MAKE) $$step FLOW_THREADS=$(CI_FLOW_THREADS) > $(CI_LOGS)/$$step.log 2>&1; then \
+	        echo "ci step passed: $$step"; touch $(CI_LOGS)/$$step.pass; \
+	    else echo "ci step failed: $$step"; tail -n 20 $(CI_LOGS)/$$step.log; fi; \
+	done
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	( $(call ci_lane,$(CI_LANE_BENCH)) ) & \
+	( $(call ci_lane,$(CI_LANE_MODEL)) ) & \
+	( $(call ci_lane,$(CI_LANE_FLOW)) ) & \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step failed: $$step"; fi; \
+	    if [ -f $(CI_LOGS)/$$step.pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
 ci-bench:

@@ -47,9 +47,9 @@ check_floorplan: build/place/toulon_chip.def
 
 # the same check on the routed layout, whose chains pass hold and repair buffers
 .PHONY: check_routed
-check_routed: build/route/toulon_chip.def
-	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/route/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(pass|FAIL) |^floorplan check' build/route/check_floorplan.log; exit $$status
+check_routed: build/eco/toulon_chip.def
+	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/eco/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(pass|FAIL) |^floorplan check' build/eco/check_floorplan.log; exit $$status
 
 check_floorplan_bad: build/place/toulon_chip.def
 	OPENROAD="$(OPENROAD)" tests/flow_check/bad_inputs.sh $< build/flow_check
@@ -58,21 +58,25 @@ check_floorplan_bad: build/place/toulon_chip.def
 $(eval $(call flow_stage,clock,place,build/place/toulon_chip.odb flow/modes.tcl $(SDC_FILES)))
 $(eval $(call flow_stage,route,clock,build/clock/toulon_chip.odb flow/modes.tcl $(SDC_FILES)))
 
-.PHONY: clock route route_timing gds
+# the last violations mended on the routed database, which is the layout from here on
+$(eval $(call flow_stage,eco,route,build/route/toulon_chip.odb flow/modes.tcl $(SDC_FILES)))
+
+.PHONY: clock route eco route_timing gds
 clock: build/clock/toulon_chip.def
 route: build/route/toulon_chip.def
+eco: build/eco/toulon_chip.def
 
 # slack and clock figures of the routed design, one session a mode and corner
 TIMING_MODES = func shift capture
 TIMING_CORNERS = slow fast
-route_timing: build/route/toulon_chip.odb flow/timing_report.tcl
+route_timing: build/eco/toulon_chip.odb flow/timing_report.tcl
 	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
-	    FLOW_THREADS=$(FLOW_THREADS) FLOW_IN=build/route REPORT_MODE=$$mode REPORT_CORNER=$$corner \
-	    REPORT_PARASITICS=extracted REPORT_OUT=build/route/timing_$${mode}_$$corner.txt \
-	        $(PNR) -exit flow/timing_report.tcl > build/route/timing_$${mode}_$$corner.log 2>&1 \
-	        || { tail -n 20 build/route/timing_$${mode}_$$corner.log; exit 1; }; \
+	    FLOW_THREADS=$(FLOW_THREADS) FLOW_IN=build/eco REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	    REPORT_PARASITICS=extracted REPORT_OUT=build/eco/timing_$${mode}_$$corner.txt \
+	        $(PNR) -exit flow/timing_report.tcl > build/eco/timing_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 20 build/eco/timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	cat build/route/timing_*_*.txt
+	cat build/eco/timing_*_*.txt
 
 # layout: the kit's cells, srams, pads and seal ring, then fill
 KLAYOUT ?= klayout
@@ -91,7 +95,7 @@ KIT_KLAYOUT_ENV = KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2
 # Activ fill is slow on large dies, and its metal fill leaves the routed
 # core under the local density limit.
 gds: build/gds/toulon_chip.gds
-build/gds/toulon_chip.gds: build/route/toulon_chip.def scripts/stream_gds.py scripts/fill_feol.py scripts/fill_metal.py
+build/gds/toulon_chip.gds: build/eco/toulon_chip.def scripts/stream_gds.py scripts/fill_feol.py scripts/fill_metal.py
 	rm -rf build/gds
 	mkdir -p build/gds
 	$(KIT_KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r scripts/stream_gds.py -rd design=$< \
@@ -124,11 +128,11 @@ gds_density: build/gds/toulon_chip.gds
 # hand-off views: GDS, abstract, a timing view and SPEF a corner, netlist, constraints
 HANDOFF_DIR = build/handoff
 .PHONY: handoff
-handoff: build/gds/toulon_chip.gds build/route/toulon_chip.odb flow/handoff.tcl
+handoff: build/gds/toulon_chip.gds build/eco/toulon_chip.odb flow/handoff.tcl
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	for corner in slow fast; do \
-	    FLOW_THREADS=$(FLOW_THREADS) FLOW_IN=build/route HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_DIR) \
+	    FLOW_THREADS=$(FLOW_THREADS) FLOW_IN=build/eco HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_DIR) \
 	        $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
 	done

@@ -1,6 +1,6 @@
 # static IR drop per mode at 1.25 times its own load
 IR_THREADS ?= 4
-IR_DEF ?= build/route/toulon_chip.def
+IR_DEF ?= build/eco/toulon_chip.def
 IR_DIR ?= build/ir
 WORKLOAD_VCD ?= $(IR_DIR)/func/workload.vcd
 SHIFT_VCD ?= build/scan_sim/shift.vcd

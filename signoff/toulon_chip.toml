@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/toulon_chip.v"
-def = "build/route/toulon_chip.def"
+def = "build/eco/toulon_chip.def"
 gds = "build/gds/toulon_chip.gds"
 
 [[mode]]
