@@ -66,7 +66,7 @@ $(PLACED_NETLIST): $(PLACED_DEF) tools/hooks/write_netlist.tcl
 	    || { tail -n 20 $@.log; exit 1; }
 
 # netlist of the routed design, for simulation and the hand-off
-FINAL_DEF ?= build/route/toulon_chip.def
+FINAL_DEF ?= build/eco/toulon_chip.def
 FINAL_NETLIST ?= build/final/toulon_chip.v
 .PHONY: final-netlist
 final-netlist: $(FINAL_NETLIST)
