@@ -126,12 +126,13 @@ gds_density: build/gds/toulon_chip.gds
 	    grep -E 'Density %|Violated rules' $(abspath build/gds/density.log); exit $$status
 
 # hand-off views: GDS, abstract, a timing view and SPEF a corner, netlist, constraints
+# The extraction rules are nominal, so the three SPEFs are equal.
 HANDOFF_DIR = build/handoff
 .PHONY: handoff
 handoff: build/gds/toulon_chip.gds build/eco/toulon_chip.odb flow/handoff.tcl
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	    FLOW_THREADS=$(FLOW_THREADS) FLOW_IN=build/eco HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_DIR) \
 	        $(PNR) -exit flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \

@@ -24,9 +24,13 @@ set liberty(slow) [list \
 set liberty(fast) [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+set liberty(typ) [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 foreach master $sram_masters {
   lappend liberty(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
   lappend liberty(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+  lappend liberty(typ) $sram_dir/lib/${master}_typ_1p20V_25C.lib
 }
 
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
