@@ -26,4 +26,6 @@ shift_group_strobe         detailed route    +0.822    0.000      +0.056  n/a   
 signoff_first              sign-off (part)   +0.643    0.000      +0.088  n/a       6,772  879,040
 signoff_second             sign-off          +0.407    0.000      +0.078  n/a       0      884,342
 signoff_third              sign-off, open    +0.407    0.000      +0.078  n/a       0      884,342
+signoff_fourth             sign-off, pass    +0.407    0.000      +0.078  n/a       0      884,342
+groups_eco                 ECO, routed       +0.526    0.000      +0.109  n/a       0      883,257
 =========================  ================  ========  =========  ======  ========  =====  ==========
