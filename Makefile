@@ -95,8 +95,8 @@ ci-early:
 # sign-off: every result rebuilt to the GDS, then the sign-off command and
 # the project's own checks. An own check that fails passes here only while
 # signoff/pending lists it under its own name.
-OWN_CHECKS = check_routed four_state scan_sim clock_check hold_share utilization tm2_spacing ir_func ir_shift
-OWN_BAD_CHECKS = four_state_bad scan_sim_bad clock_check_bad hold_share_bad utilization_bad tm2_spacing_bad ir_bad
+OWN_CHECKS = check_routed four_state scan_sim clock_check hold_share utilization tm2_spacing pad_straps ir_func ir_shift
+OWN_BAD_CHECKS = four_state_bad scan_sim_bad clock_check_bad hold_share_bad utilization_bad tm2_spacing_bad pad_straps_bad ir_bad
 SIGNOFF_OUT ?= build/signoff/toulon_chip
 SIGNOFF_JOBS ?= 6
 

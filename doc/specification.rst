@@ -403,6 +403,11 @@ Power
 
 Metal1 rails, TopMetal1 straps north-south, TopMetal2 straps east-west and
 a core ring on TopMetal1 and TopMetal2 are fed by the ten core supply pads.
+Every core supply pad, on all four sides, joins its ring by straps of its
+own from its supply pin: TopMetal2 from the VDD pads' plates, and TopMetal1
+from the north and south VSS pads' rails, which passes under the VDD ring
+and meets the VSS ring through TopVia2 arrays. The west and east VSS pads
+join the ring through the grid's own pad straps.
 Metal5 straps run over the north and south rows to cross the SRAMs' Metal4
 supply pins, and TopMetal1 straps cross the rotated strips' pins through
 stacked vias. TopMetal2 lines wider than 5 um keep 5 um apart where they

@@ -10,7 +10,7 @@ IR_INPUTS = scripts/ir_drop.tcl flow/settings.tcl $(SDC_FILES)
 # mode, layout, activity, scope, folder
 ir_run = mkdir -p $(5) && IR_THREADS=$(IR_THREADS) IR_MODE=$(1) IR_DEF=$(2) IR_VCD=$(3) IR_SCOPE=$(4) IR_OUT=$(5) \
     $(OPENROAD) -no_init -exit scripts/ir_drop.tcl > $(5)/ir_drop.log 2>&1; status=$$?; \
-    grep -E '^(PASS|FAIL|mode|power|activity|run time|  worst)' $(5)/ir_drop.log; \
+    grep -E '^(PASS|FAIL|mode|power|activity|run time|  worst|  pad)' $(5)/ir_drop.log; \
     grep -m 5 '^\[ERROR' $(5)/ir_drop.log
 
 .PHONY: ir_func ir_shift ir_bad
@@ -51,3 +51,38 @@ ir_bad: $(WORKLOAD_VCD) $(IR_DEF) $(IR_INPUTS) tests/ir/weaken_grid.tcl
 	else \
 	    echo "ir_bad: activity at the wrong scope was not failed (exit $$status)"; exit 1; \
 	fi
+
+# every core supply pad joined to the core ring by straps of its own
+PAD_DEF ?= $(IR_DEF)
+CUT_PAD ?= u_pad_vss_north_1
+
+.PHONY: pad_straps pad_straps_bad ir_pictures
+pad_straps: $(PAD_DEF) scripts/pad_straps.tcl flow/settings.tcl
+	@mkdir -p $(IR_DIR)
+	@CHECK_DEF=$(PAD_DEF) $(OPENROAD) -no_init -exit scripts/pad_straps.tcl > $(IR_DIR)/pad_straps.log 2>&1; \
+	    status=$$?; grep -E '^(pass|FAIL) |^pad straps|^\[ERROR' $(IR_DIR)/pad_straps.log; exit $$status
+
+# one pad's straps cut away: that pad alone must fail
+pad_straps_bad: $(PAD_DEF) scripts/pad_straps.tcl flow/settings.tcl tests/ir/cut_pad_strap.tcl
+	@mkdir -p $(IR_DIR)/bad
+	@IR_DEF=$(PAD_DEF) CUT_PAD=$(CUT_PAD) CUT_DEF=$(IR_DIR)/bad/pad_cut.def \
+	    $(OPENROAD) -no_init -exit tests/ir/cut_pad_strap.tcl > $(IR_DIR)/bad/pad_cut.log 2>&1 \
+	    || { tail -n 20 $(IR_DIR)/bad/pad_cut.log; exit 1; }
+	@grep 'removed' $(IR_DIR)/bad/pad_cut.log
+	@CHECK_DEF=$(IR_DIR)/bad/pad_cut.def $(OPENROAD) -no_init -exit scripts/pad_straps.tcl > $(IR_DIR)/bad/pad_straps.log 2>&1; \
+	status=$$?; grep -E '^FAIL |^pad straps' $(IR_DIR)/bad/pad_straps.log; \
+	if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL ' $(IR_DIR)/bad/pad_straps.log)" -eq 1 ] \
+	    && grep -q '^FAIL $(CUT_PAD) ' $(IR_DIR)/bad/pad_straps.log; then \
+	    echo "pad_straps_bad: $(CUT_PAD) without its straps fails the check, as it must"; \
+	else \
+	    echo "pad_straps_bad: the cut pad was not failed alone (exit $$status)"; exit 1; \
+	fi
+
+# maps of the drop per mode, drawn from the results of both checks
+KLAYOUT ?= klayout
+ir_pictures: ir_func ir_shift scripts/ir_map.py
+	@for mode in func shift; do \
+	    $(KLAYOUT) -zz -r scripts/ir_map.py -rd results=$(IR_DIR)/$$mode -rd design=$(IR_DEF) -rd mode=$$mode \
+	        -rd output=doc/ir_$$mode.png > $(IR_DIR)/$$mode/ir_map.log 2>&1 || { tail -n 20 $(IR_DIR)/$$mode/ir_map.log; exit 1; }; \
+	    echo "wrote doc/ir_$$mode.png"; \
+	done

@@ -106,6 +106,15 @@ set tm2_wide 5.0
 set tm2_wide_space 5.0
 set tm2_wide_run 50.0
 
+# straps from each core supply pad's own pin to its ring, layer by side and rail
+set pdn_pad_straps {
+  north {VDD TopMetal2 VSS TopMetal1}
+  south {VDD TopMetal2 VSS TopMetal1}
+  west {VDD TopMetal2}
+  east {VDD TopMetal2}
+}
+set pdn_pad_strap_min 5.0
+
 # placement
 set place_density 0.60
 set place_max_fanout 8

@@ -394,10 +394,12 @@ set results {}
 dict for {rail volts} $rail_volts {
   set feeds [write_sources [$block findNet $rail] $volts $out/$rail.vsrc]
   analyze_power_grid -net $rail -vsrc $out/$rail.vsrc -voltage_file $out/$rail.voltage.csv \
-    -error_file $out/$rail.errors
+    -error_file $out/$rail.errors -enable_em -em_outfile $out/$rail.em.csv
   set worst 0.0
   set worst_at ""
   set stream [open $out/$rail.voltage.csv]
+  set drops [open $out/$rail.drop.csv w]
+  puts $drops "x,y,drop_mv"
   gets $stream
   while {[gets $stream line] >= 0} {
     lassign [split $line ,] name terminal layer x y voltage
@@ -405,13 +407,52 @@ dict for {rail volts} $rail_volts {
       continue
     }
     set drop [expr {abs($volts - $voltage)}]
+    puts $drops [format "%s,%s,%.4f" $x $y [expr {1e3 * $drop}]]
     if {$drop > $worst} {
       set worst $drop
       set worst_at "$name ($x, $y)"
     }
   }
   close $stream
-  lappend results $rail $worst $worst_at $feeds
+  close $drops
+
+  # The current of a pad is what crosses the edge of its cell and bond pad.
+  # The EM file gives each resistor's current without its sign, and every
+  # crossing is taken to leave the pad, whose source holds the extreme
+  # voltage of the rail. The sum over the pads against the current drawn
+  # shows whether any current passes through a pad instead.
+  set regions {}
+  foreach name $feeds {
+    set box [[$block findInst $name] getBBox]
+    set bond [[$block findInst IO_BOND_$name] getBBox]
+    lappend regions $name [list \
+      [expr {min([$box xMin], [$bond xMin]) / double($dbu)}] [expr {min([$box yMin], [$bond yMin]) / double($dbu)}] \
+      [expr {max([$box xMax], [$bond xMax]) / double($dbu)}] [expr {max([$box yMax], [$bond yMax]) / double($dbu)}]]
+    set pad_amps($name) 0.0
+  }
+  set stream [open $out/$rail.em.csv]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 amps
+    foreach {name region} $regions {
+      lassign $region left bottom right top
+      set inside0 [expr {$x0 >= $left && $x0 <= $right && $y0 >= $bottom && $y0 <= $top}]
+      set inside1 [expr {$x1 >= $left && $x1 <= $right && $y1 >= $bottom && $y1 <= $top}]
+      if {$inside0 != $inside1} {
+        set pad_amps($name) [expr {$pad_amps($name) + $amps}]
+      }
+    }
+  }
+  close $stream
+  set pad_currents {}
+  foreach {name region} $regions {
+    foreach side {west east south north} {
+      if {$name in $pads($side)} {
+        lappend pad_currents $name $side $pad_amps($name) $region
+      }
+    }
+  }
+  lappend results $rail $worst $worst_at $pad_currents
 }
 
 # The grid is linear, so the drop at 1.25 times every current is the
@@ -422,7 +463,10 @@ lappend lines [format "mode %s, activity %s at scope %s, typical corner at %.2f 
   $mode $activity_file $scope $supply_volts]
 lappend lines [format "power %.2f mW, pads %.2f mW of it" [expr {1e3 * $total_watts}] [expr {1e3 * $pad_watts}]]
 lappend lines $coverage
-foreach {rail worst worst_at feeds} $results {
+set drawn [expr {$total_watts / $supply_volts}]
+set map [open $out/pads.csv w]
+puts $map "rail,pad,side,left,bottom,right,top,current_ma"
+foreach {rail worst worst_at pad_currents} $results {
   set scaled [expr {$load_scale * $worst}]
   set scaled_pct [expr {100.0 * $scaled / $supply_volts}]
   set verdict [expr {$scaled_pct <= $limit_pct ? "PASS" : "FAIL"}]
@@ -432,8 +476,16 @@ foreach {rail worst worst_at feeds} $results {
   lappend lines [format "%s %s: %.2f mV (%.3f%%) at 1x, %.2f mV (%.3f%%) at %.2fx, limit %.1f%%" \
     $verdict $rail [expr {1e3 * $worst}] [expr {100.0 * $worst / $supply_volts}] \
     [expr {1e3 * $scaled}] $scaled_pct $load_scale $limit_pct]
-  lappend lines "  worst at $worst_at, fed at [join $feeds {, }]"
+  lappend lines "  worst at $worst_at"
+  set pad_sum 0.0
+  foreach {name side amps region} $pad_currents {
+    lappend lines [format "  pad %-18s %-5s %6.2f mA" $name $side [expr {1e3 * $amps}]]
+    puts $map [format "%s,%s,%s,%s,%.3f" $rail $name $side [join $region ,] [expr {1e3 * $amps}]]
+    set pad_sum [expr {$pad_sum + $amps}]
+  }
+  lappend lines [format "  pads %.2f mA, drawn %.2f mA, at 1x" [expr {1e3 * $pad_sum}] [expr {1e3 * $drawn}]]
 }
+close $map
 lappend lines [format "run time %d s" [expr {[clock seconds] - $start}]]
 set stream [open $out/ir_drop.txt w]
 foreach line $lines {
