@@ -156,11 +156,14 @@ Second review
        4 KB input FIFO overflow while the TS input cannot stall.
      - serious
      - PES headers are carried in band in the input FIFO, so no header
-       queue can overflow. The byte-for-byte pass of a slice under
-       backlog is not built; a FIFO overflow is counted and ends the
-       damaged access unit with a break.
-     - open: needs a backlog test with a stated maximum of cycles per
-       skipped macroblock
+       queue can overflow. A slice that starts with more words held in
+       the FIFO than the rest of its picture could need while it is
+       re-tested, at 35 cycles per skipped macroblock (30 measured) and
+       28 words per packet at 20 Mbit/s, is passed byte for byte and
+       counted in SLICES_PASSED.
+     - cases ``static_burst`` in bench run ``big_sei`` (no overflow, no byte lost, slices
+       passed) and ``slice_backlog`` in run ``bframes`` (a passed slice between two
+       re-encoded ones of one picture); model self-test of both cases
    * - S2
      - A dropped non-reference access unit carries a new PPS that a later
        reference picture uses.
@@ -201,3 +204,301 @@ Second review
      - The decoder reads level_prefix up to 17 with the escape offsets;
        the encoder copies level codes verbatim.
      - bench run ``long_headers`` (prefix 16 and 17)
+
+Review of the backlog pass-through
+----------------------------------
+
+The pass of a slice that starts behind a backlog (case S1) was reviewed
+on paper against the specification and the RTL change, by working
+concrete cases through the rule and its derivation. Figures use the
+bounds of the derivation table (35 cycles per skipped macroblock, 98 per
+slice, 4.1 per passed byte, one packet of 28 words every 9,024 cycles)
+unless a measured value is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Whether a slice is re-encoded now depends on the words held in
+       u_es_in, that is, on when the video packets arrived. The same
+       stream sent with its packets spread evenly, or in bursts, or
+       behind more packets of other PIDs gives a different output. Rate
+       control still states that the output is a function of the input
+       stream and the registers alone, and RTL and model can disagree on
+       any slice that starts near the limit.
+     - serious
+     - State in Rate control that the output also depends on the arrival
+       time of the video packets through the backlog test. The bench
+       passes the order of the ``evt_backlog_pass`` events to the model,
+       or the model rebuilds W from the cycle at which each packet
+       completes. A timing-free alternative is a virtual backlog counted
+       in stream order from packet positions at 9,024 cycles each and
+       the cost bounds of the table.
+     - The specification (Rate control) now states the dependence. The
+       case model takes the set of passed slices as an input and the
+       bench reads SLICES_PASSED; a timing-free rule is not built, so
+       this stays open.
+   * - B2
+     - The derivation counts one packet completing every 9,024 cycles,
+       but ts_in takes a byte on every 27 MHz edge and the Throughput
+       section delivers its row at that rate. Twenty one-packet all-skip
+       1280x720 pictures sent back to back at 27 MHz (835 core cycles a
+       packet) meet the first test at W of about 28, which re-encodes
+       it, and the other nineteen packets arrive within 16,000 of its
+       108,000 cycles, 560 words. A 320x240 all-skip slice started at
+       its limit (W = 428) while the seven packets of one network
+       datagram arrive during its 10,600 cycles reaches 624 words.
+     - serious
+     - The interface document must state the arrival rule that the
+       limit assumes, which is packet starts on ts_in at least 9,024
+       core cycles (75.2 us) apart, with at most J packets early. The term then
+       becomes 28 x (floor(R / 256) + 2 + J). At J = 2 the first slice
+       of a 1280x720 picture is re-encoded only at W of 8 or less.
+       Input outside the rule is counted in OVERFLOWS.
+     - The specification (Backlog pass-through) now states the 20 Mbit/s
+       pacing that the limit assumes and that a faster burst can
+       overflow; the limit is not widened for early packets, so this
+       stays open.
+   * - B3
+     - ``slice_remaining`` keeps R modulo 8,192, and the specification
+       sets no limit on the height of a re-encoded picture. A 1280x2048
+       picture (80 x 128 = 10,240 macroblocks, allowed at level 5) coded
+       as one slice gives R = 2,048 and a term of 280 words, so it is
+       re-encoded at W up to 232. Its skips can take 358,500 cycles, in
+       which 40 packets complete and a 41st is open, 1,148 words.
+     - none (checked)
+     - Take R at the full width of PicSizeInMbs and first_mb_in_slice,
+       and pass every slice with R of 4,352 or more before the 5-bit
+       index is taken. If the parser keeps PicSizeInMbs in 13 bits,
+       pass every slice of an SPS whose PicSizeInMbs is 8,192 or more,
+       and name the limit in Function.
+     - holds: a slice is re-encoded only when its sequence parameter set
+       gives PicSizeInMbs of 8,191 or less (u_nal_parser, sps_reencode), so
+       R fits in 13 bits; larger pictures are passed whole
+   * - B4
+     - The 35-cycle bound rests on skips that stay skipped (30.0
+       measured). An input P_Skip that the skip rule writes as
+       P_L0_16x16 (output predictor beyond SKIP_DISTANCE, or another
+       colZeroFlag) carries no input bits but is written like the coded
+       macroblock that took 42.0 cycles. At 42 cycles, 3,600 such
+       macroblocks re-encoded at W = 64 take 151,300 cycles, in which 17
+       packets complete and an 18th is open, 504 words against the 448
+       that the limit leaves.
+     - serious
+     - Measure a row of re-coded input skips (the sequence of case
+       skip_r1 repeated along a row) and give the figure in the table.
+       If it exceeds 35 cycles, derive the term from the larger cost c
+       with a divisor M such that c x (M - 1) + 98 is less than 9,024.
+       At 42 cycles M is 213, which leaves W of 8 or less for the first
+       slice of a 1280x720 picture.
+     - open
+   * - B5
+     - Not caused by this change. A P macroblock converted to P_Skip, or
+       an input P_Skip kept as a skip, takes the output skip predictor
+       as its vector, which can lie SKIP_DISTANCE from the input vector.
+       Keeping colZeroFlag protects spatial direct only. A passed B
+       slice with direct_spatial_mv_pred_flag 0 scales the colocated
+       vector itself, so its B_Skip and B_Direct_16x16 macroblocks over
+       such a macroblock predict from another position than the encoder
+       used, with the residual coded for the old one.
+     - serious
+     - Both skip tests must keep the input vector in a picture that a
+       temporal direct B slice may use. Since that flag is only seen in
+       later B slice headers, state in Skip rule that SKIP_DISTANCE must
+       be 0 for such streams, which makes every output vector equal to
+       the input vector, or add a register bit that restricts both tests
+       to an exact match.
+     - open
+   * - B6
+     - The bound holds for a 1280x720 P picture coded as one slice. At
+       W = 64 it ends within 126,100 cycles with 420 of the 448 words.
+       The whole picture is passed, with no residual dropped and no skip
+       made, when more than 64 words (about 420 bytes, 2.3 packets) are
+       held at its slice header. W counts the picture's own bytes that
+       have arrived, so a previous picture whose last 600 or so
+       macroblocks are skipped (18,000 cycles at 30 each) is enough. In
+       a stream with a static lower part every second P picture is then
+       passed, and rate control makes up for it with drops elsewhere.
+     - minor
+     - State this effect next to the 64-word limit, and report
+       SLICES_PASSED on the workload stream (1280x720, one slice,
+       20 Mbit/s) with a static lower third. Only a lower proven skip
+       cost raises the limit. At 30 cycles, a table over R[12:8] holding
+       the exact packet count allows W up to 120 for this slice.
+     - stated in the specification (Backlog pass-through); SLICES_PASSED
+       on the workload stream not reported, open
+   * - B7
+     - A slice with R of 4,352 or more is passed even with an empty
+       FIFO. A 1280x1088 picture (5,440 macroblocks) coded as one slice
+       is never re-encoded, nor is any of its slices that starts before
+       macroblock 1,089. As one slice, a 1280x864 picture needs W of 8
+       or less and a 1280x800 picture 36. The Backlog section says this
+       for 1280x1088, but Function lists the passed slices without it,
+       Memories says that pictures up to 1,280 samples wide are
+       re-encoded, and SLICES_PASSED is described as counting slices
+       behind a backlog.
+     - minor
+     - Add to the passed slices in Function those with 4,352 or more
+       macroblocks from first_mb_in_slice to the end of the picture, and
+       say in Memories that the backlog test limits the height. Describe
+       SLICES_PASSED as slices passed by the backlog test, including
+       those too long for an empty FIFO.
+     - stated in the specification (Backlog pass-through)
+   * - B8
+     - The text says that the third of twenty one-packet all-skip
+       1280x720 pictures starts over the limit. The second already does.
+       The first is re-encoded at W of about 28 and ends after 108,000
+       cycles (30 each) with about 308 words held. Pictures 2 to 11 are
+       passed, picture 12 is re-encoded at about 56 words and 13 to 20
+       are passed. A 5,000-byte picture that follows starts at about 168
+       words and is passed whole. W peaks at 392 words. At the 35-cycle
+       bound pictures 1 and 14 are re-encoded and W peaks at 448.
+     - minor
+     - Correct the sentence to the second picture. The bench can expect
+       18 of the 20 pictures passed in both cases, and the following
+       picture as well.
+     - text corrected in the specification; bench run ``big_sei``
+       (case ``static_burst``)
+   * - B9
+     - R bounds a slice only if no slice runs past PicSizeInMbs. The
+       specification does not say that a header with first_mb_in_slice
+       of PicSizeInMbs or more fails, nor that the decoder ends a slice
+       whose macroblock address, or a corrupt mb_skip_run of 100,000,
+       reaches the end of the picture. In 13 bits, first_mb_in_slice
+       from 3,600 to 7,440 in a 3,600-macroblock picture gives R of
+       4,352 or more and the slice is passed, but 8,191 gives R = 3,601
+       and re-encoding at W of 64 or less.
+     - none (checked)
+     - State both rules: such a header fails and the slice is passed,
+       and a slice ends as a syntax error when its macroblock address,
+       including the end of a skip run, reaches PicSizeInMbs. If the
+       RTL lacks either, the case is serious. Add an erroneous stream
+       with both faults to the bench.
+     - holds: a re-encoded slice header with first_mb_in_slice at or
+       beyond PicSizeInMbs fails (u_nal_parser), and the slice is passed
+       as a damaged header, so R cannot wrap
+   * - B10
+     - The slice header and end are bounded by 98 cycles, and
+       35 x 255 + 98 leaves one cycle of the 9,024. A P slice header
+       with weighted prediction for 16 references is about 100 bytes,
+       and its header unit at 4.1 cycles a byte takes about 410 cycles.
+       A 255-macroblock all-skip slice started at its limit (W = 456)
+       then runs past 9,024 cycles, so two packets complete and a third
+       is open (84 words) while the header releases only about 14. This
+       gives 526 words at the table's bounds. At the measured 30 cycles
+       the margin is about 1,300 cycles.
+     - minor
+     - Keep 98 cycles for the fixed part and add the header's byte count
+       to R in the test. A header byte takes at most 4.1 cycles, less
+       than a skipped macroblock, so the derivation then holds as
+       written.
+     - open
+   * - B11
+     - The claim that a coded macroblock takes at most 35 cycles plus 6
+       per input bit is shown only for P_L0_16x16 (5 bits, 42.0 of 65
+       cycles). Macroblocks with more vectors or blocks for few bits are
+       not measured: P_L0_L0_16x8 and 8x16 with mvd 0 (9 bits, 89 cycles
+       allowed, two vectors), P_8x8 of 8x8 sub-macroblocks (19 bits,
+       149 allowed, four vectors), P_8x8 of 4x4 sub-macroblocks (59
+       bits, 389 allowed, sixteen vectors) and I_16x16 with cbp 0 (9
+       bits, 89 allowed).
+     - minor
+     - Measure each and list them in the table. If every partition costs
+       the predictor what a 16x16 macroblock does, a 16x8 macroblock is
+       close to its 89 cycles and sets the bound instead.
+     - open
+   * - B12
+     - The new text holds that an available neighbour always lies in the
+       slice being coded, because neighbours have lower addresses. This
+       is true for raster-order slices, also under arbitrary slice
+       order, but not with slice groups (num_slice_groups_minus1 above
+       0, allowed in Baseline). A neighbour between first_mb_in_slice
+       and the macroblock can then belong to a slice of another group,
+       and after a passed slice its row entries are stale. Function
+       names no slice-group condition for re-encoding.
+     - none (checked)
+     - Pass every slice of a PPS with num_slice_groups_minus1 above 0,
+       unless the parser already does, and name the condition in
+       Function.
+     - holds: a slice is re-encoded only when its picture parameter set
+       has num_slice_groups_minus1 0 (specification and model, re-encode
+       conditions)
+   * - B13
+     - SLICES_PASSED is the 13th entry of the counter array, so it sits
+       at 0x1C after OVERFLOWS and is cleared by rst_n and the core soft
+       reset like the others. The change does not say whether
+       IRQ_STATUS and IRQ_ENABLE gain a bit for it. The interface change
+       adds none, and the 32 flops given for spi_regs leave no room for
+       a status and an enable bit. If the other counted events each
+       raise an interrupt, this one alone does not, or does so
+       undocumented.
+     - minor
+     - Give the event bit 12 of IRQ_STATUS and IRQ_ENABLE and correct
+       the flop count to 34, or state that it has no interrupt. Add the
+       counter and its interrupt to the bench run ``registers``.
+     - open
+   * - B14
+     - Rate control says that F grows by 8 x (256 - RATE_RATIO) per
+       passed byte. With F in bits, as RESIDUAL_LEVEL and PICTURE_LEVEL
+       are given, the growth is 8 x (256 - RATE_RATIO) / 256. The rest
+       holds. No residual decision is read for a passed slice and the
+       picture decision is kept.
+     - minor
+     - Give the growth in bits, or name the 1/256-bit unit of F as in
+       "Unit interfaces and formats".
+     - text corrected in the specification (the fullness grows by
+       (256 - RATE_RATIO)/256 of a bit per input bit)
+   * - B15
+     - A picture of three slices with the middle one passed and the
+       third re-encoded.
+     - none
+     - Holds. The third slice starts with its own first_mb_in_slice, so
+       no neighbour, vector or count entry of the passed slice is read,
+       and its first row sees the row above as unavailable, as the input
+       encoder did. The first slice is closed with its pending
+       mb_skip_run at its own end, and the third starts a new run and
+       its QP from its header. The passed bytes reach F in stream order
+       before the third slice's residual decisions.
+     - case ``slice_backlog`` (bench run ``bframes``)
+   * - B16
+     - A passed P slice in a reference picture, and a later B or P
+       picture that uses it.
+     - none
+     - Holds. The output keeps the input's vectors and refIdx there, so
+       a later B slice sees the encoder's colocated data in both direct
+       modes, colZeroFlag included. A later P picture reads only its own
+       rows. The passed slice predicts from references whose residual
+       was dropped, with the same drift as a passed B slice. The gap for
+       converted macroblocks is B5.
+     - open
+   * - B17
+     - Widths of the test, its boundaries and the one-cycle-old W.
+     - none
+     - Holds. ``slice_packets`` reaches 33 in 6 bits, ``slice_words`` is
+       exactly 28 x ``slice_packets`` and reaches 924 in 11 bits, and
+       the 11-bit sum reaches 1,947, so the compare never wraps. R of
+       4,351 gives 504 words (W of 8 or less) and 4,352 gives 532. A
+       commit in the cycle between sample and use belongs to the packet
+       that was open at the start, which the second extra packet
+       counts, and a release in that cycle only lowers W.
+       first_mb_in_slice and the SPS index settle early in the header,
+       well before the header unit starts.
+     - cases ``static_burst`` and ``slice_backlog`` (bench runs ``big_sei`` and ``bframes``). The
+       4,351/4,352 boundary is open.
+   * - B18
+     - Words of one packet and the size of u_es_in.
+     - none
+     - Holds. A PES header starts only a packet's payload, so a packet
+       holds at most one header part and one elementary-stream part, and
+       ceil(a / 7) + ceil(b / 7) is at most 28 for a + b = 184. The FIFO
+       holds at most 3,584 bytes (7 a word), not 4 KB. The rule counts
+       words and is unaffected, but the read-ahead's 2,048 bytes are 57%
+       of it rather than half. A passed slice drains the FIFO 11.7 times
+       faster (48 against 4.1 cycles a byte) than the input fills it.
+     - case ``static_burst`` (bench run ``big_sei``)

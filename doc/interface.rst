@@ -298,7 +298,7 @@ Registers are 32 bits wide. Bits not listed read 0.
      - RW
      - 0
      - Same bits as IRQ_STATUS.
-   * - 0x10 to 0x1B
+   * - 0x10 to 0x1C
      - counters
      - RW
      - 0
@@ -354,6 +354,10 @@ Registers are 32 bits wide. Bits not listed read 0.
    * - 0x1B
      - OVERFLOWS
      - records or packets lost to a full FIFO or buffer
+   * - 0x1C
+     - SLICES_PASSED
+     - slices that would have been re-encoded and were passed byte for
+       byte because they started behind a backlog in the input FIFO
 
 The counters and IRQ_STATUS are cleared by rst_n and by the core soft
 reset; the other registers by rst_n only.

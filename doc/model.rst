@@ -44,8 +44,9 @@ the configuration from register writes given as ``{number: value}``, with
 the reset value for every register not written. ``schedule`` lists changes
 of ``video_pid`` or ``video_enable`` as ``(packet number, {field: value})``.
 A change takes effect ahead of that input packet, counted from 0 over
-every packet that began with a good sync byte. The result has these
-fields:
+every packet that began with a good sync byte. ``Config.backlog_passes``
+lists the slices that the chip passed under backlog (see "Limits of the
+model"). The result has these fields:
 
 =====================  ==========================================================
 field                  contents
@@ -58,7 +59,8 @@ irq_status             IRQ_STATUS bits set during the stream
 pcr_counter_offsets    offsets in ``passed`` of the byte whose low nibble is the
                        continuity counter of a PCR packet
 macroblocks            (address, 16 output vectors, es_out position) for every
-                       macroblock encoded, in output order
+                       macroblock encoded, and for every macroblock of a slice
+                       passed under backlog, in output order
 traces                 the trace streams, by file name without extension
 =====================  ==========================================================
 
@@ -123,6 +125,7 @@ No.    name in the model      counts
 0x1A   parse_errors           syntax errors in parameter sets, slice headers and slice data,
                               and breaks that reach the parser while it is not discarding
 0x1B   overflows              always 0 in the model
+0x1C   backlog_slices         slices passed under backlog, those of ``backlog_passes``
 =====  =====================  ==================================================================
 
 IRQ_STATUS bit 0 is set by a sync error, bit 1 by a continuity error, bit
@@ -294,6 +297,14 @@ NAL parser
   not stored is passed byte for byte, and its frame_num is not compared
   in the new-picture test.
 
+  Slices that would be re-encoded are numbered from 0 in stream order,
+  after the picture decision and the slice header check, so slices of
+  dropped access units and slices whose header fails take no number. A
+  slice whose number is in ``backlog_passes`` is passed byte for byte like
+  any other passed NAL unit. The input side decodes it on its own, without
+  tokens or traces, only to give its macroblocks' vectors to the
+  self-test.
+
   Besides the conditions of the unit chapter, a re-encoded slice has
   nal_unit_type 1 or 5, and its sequence parameter set has
   chroma_format_idc 1, 8-bit samples, qpprime_y_zero_transform_bypass_flag
@@ -395,6 +406,14 @@ The model assumes that the input FIFO and the output buffer never
 overflow, because an overflow depends on time. The overflow counter stays
 0 and no break is made for a full FIFO.
 
+Whether the chip passes a slice under backlog depends on time too, so the
+model takes the passed slices as an input. A case gives them in
+``meta.txt`` (``backlog_passes``) and is built so that the chip's choice
+is certain. A case in which the choice depends on time must give the same
+output whichever slices are passed. The case writer checks this with none
+and with all of them passed, and leaves SLICES_PASSED out of
+``status.hex``.
+
 The order between a passed packet and a video packet in the chip's output
 depends on time, so the model gives the two paths as separate streams. A
 test bench separates the output by PID. Packets of the video PID with
@@ -436,7 +455,8 @@ out_video.hex     expected video packets: bit 8 sync, bits 7:0 data
 out_pass.hex      expected passed packets, with bit 9 set where only the high
                   nibble is compared
 status.hex        registers after the stream, in the format of regs.hex
-meta.txt          purpose of the case and its contents
+meta.txt          purpose of the case and its contents, and the slices passed
+                  under backlog
 ================  ==========================================================
 
 =================  ==========================================================================
@@ -472,6 +492,11 @@ slice_data_errors  one slice data error in each picture, from mb_type to
                    intra_chroma_pred_mode
 dense_blocks       coefficient blocks of every TotalCoeff and TrailingOnes at every nC
                    range, long runs of zeros and chroma DC blocks of every coeff_token
+static_burst       twenty one-packet all-skip 1280x720 pictures and a 4.5 kB picture,
+                   played at 20 Mbit/s; the output is the same whichever slices the
+                   chip passes
+slice_backlog      a 1280x720 picture of three slices whose second slice starts behind a
+                   backlog and is passed, between two re-encoded slices
 =================  ==========================================================================
 
 Self-test
@@ -486,7 +511,8 @@ parse
 
 vectors
   Every macroblock of a P or I slice in the output has the refIdx and
-  vectors that the model's output side computed, in the same order. Only
+  vectors that the model's output side computed (its input side, for a
+  slice passed under backlog), in the same order. Only
   macroblocks whose bytes have left in whole packets are compared.
 
 rules

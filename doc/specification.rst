@@ -58,8 +58,10 @@ Rate control
 
 Rate control keeps a virtual output buffer whose fullness counts output
 bits against the input bits scaled by RATE_RATIO/256. It is updated in
-stream order, never on time, so the output is a function of the input
-stream and the registers alone. The residual of an inter macroblock is
+stream order, never on time. The output is a function of the input stream
+and the registers alone, except that a slice started under input backlog
+is passed byte for byte (see Backlog pass-through), which depends on when
+the bytes arrive. SLICES_PASSED counts those slices. The residual of an inter macroblock is
 dropped while the fullness exceeds RESIDUAL_LEVEL bits. A non-reference
 access unit is dropped whole while it exceeds PICTURE_LEVEL bits, read when
 the unit's first slice header has been parsed and every earlier unit has
@@ -177,6 +179,106 @@ per macroblock, with the row delivered at the full input rate. Real time
 needs one macroblock per 1,111 cycles (120 MHz / (3,600 x 30)). At 27 MHz
 a 1,850-byte row takes about 8,200 core cycles to arrive, so the input
 alone bounds the row to about 103 cycles per macroblock.
+
+Backlog pass-through
+~~~~~~~~~~~~~~~~~~~~
+
+The TS input cannot be stalled, so a slice that could take longer to
+re-encode than u_es_in can absorb is passed byte for byte instead, like a
+B slice. The parser makes the test once, when it starts a slice that it
+would otherwise re-encode. The slice is passed when
+
+   W + 28 x (floor(R / 256) + 2) > 512
+
+where W is the number of words held in u_es_in (committed write position
+less release position, taken one cycle earlier) and R is PicSizeInMbs less
+first_mb_in_slice, the most macroblocks the slice can hold. Every such
+slice counts in SLICES_PASSED. The limit on W is 456 words for a picture of
+fewer than 256 macroblocks and 64 words (about 450 bytes) for the first
+slice of a 1280x720 picture. A slice with R of 4,352 or more is always
+passed, so a 1280x1088 picture coded as one slice, or any of its slices
+that starts before macroblock 1,089, is never re-encoded, and a 1280x864
+picture coded as one slice is re-encoded only with 8 words or less held.
+A 1280x720 picture coded as one slice is passed whole when more than 64
+words are held at its slice header, which the tail of a previous picture
+with many skipped macroblocks can leave.
+
+The derivation assumes the input paced at 20 Mbit/s or less, one packet
+start every 75.2 us at the most. The TS input accepts a byte on every
+ts_in_clk edge up to 27 MHz, so a source that bursts packets closer than
+that can overflow u_es_in in spite of the rule, and the overflow is then
+counted and handled as before.
+
+The limit is derived from these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Figure
+     - Value
+     - Basis
+   * - Input rate
+     - 20 Mbit/s
+     - one 188-byte packet every 9,024 core cycles, 48 cycles a byte
+   * - u_es_in
+     - 512 words
+     - up to 7 bytes of one tag a word
+   * - Words of one packet
+     - at most 28
+     - 184 payload bytes, split at most once between PES header and
+       elementary-stream bytes
+   * - Skipped macroblock
+     - at most 35 cycles
+     - 30.0 measured (3,600 in 107,974 cycles), set by the six predictor
+       requests of each macroblock
+   * - Slice header and end
+     - at most 98 cycles
+     - 48 measured
+   * - Passed slice
+     - at most 4.1 cycles a byte
+     - 1.4 measured (1,483 bytes in 2,075 cycles); the output pins, at
+       4 cycles a byte, bound it once u_out_buf is full
+
+The slowest slice for its size is a run of skipped macroblocks, which
+takes a few bytes and the most cycles per byte. With the bounds above, a
+slice of R macroblocks ends within 9,024 x (floor(R / 256) + 1) cycles,
+because 35 x 255 + 98 is less than 9,024. In that time at most
+floor(R / 256) + 1 packets complete, and one more may be partly written
+when the slice starts, because the writer counts the words of an open
+packet against the free space. At 28 words each this gives the term added
+to W, and at 20 Mbit/s or less the FIFO cannot overflow. For the 1280x720 case
+of twenty one-packet all-skip pictures, each picture takes 108,000 cycles
+to re-test while a new one arrives every 9,024 cycles, so the second picture
+already starts over the limit. A slice that is re-encoded just below the
+limit (3,600 skipped macroblocks in a 12-byte NAL unit, W = 64) ends within
+126,100 cycles, in which at most 14 packets complete and a 15th is partly
+written, 420 words against the 448 that the limit leaves.
+
+Other macroblocks carry input bits, and the input pays 6 cycles for each of
+them at 20 Mbit/s, so the skipped macroblock is the worst case as long as a
+coded macroblock takes at most 35 cycles plus 6 cycles per input bit. The
+cheapest coded macroblock, P_L0_16x16 with mvd 0 and no residual behind an
+mb_skip_run of 0, has 5 bits and takes 42.0 cycles of the 65 allowed, and
+the workload takes 213 cycles for 185 bits. A passed slice empties the
+FIFO more than ten times faster than the input fills it.
+
+A passed slice makes no macroblock units. Neither side of the predictor
+and neither count row (u_mv_in, u_mv_out, u_nnz_in, u_nnz_out) is written
+for it, and the rows keep what the last re-encoded slice wrote. The rows
+carry no slice identity: every unit takes a neighbour as available only
+when it lies inside the picture and its address is at least
+first_mb_in_slice of the slice being coded. Neighbours have lower
+addresses than the macroblock, so an available neighbour always lies in
+the slice being coded and was written by it. The entries that the passed
+slice left stale are never read, and later slices of the same picture and
+later pictures see the same neighbours as if it had been re-encoded.
+
+Rate control counts a passed slice like any passed NAL unit. Each unit of
+its BYTES tokens makes one update with out_bits equal to in_bits, so the
+fullness grows by (256 - RATE_RATIO)/256 of a bit per input bit. No residual decision is read for
+it, and the picture decision, made at the first slice header, is not
+changed.
 
 Memories
 --------
@@ -473,4 +575,9 @@ commit       reason
              merged the reset synchronizers' test bypass into logic that
              joins rst_n to the reset tree. The bypass is now one kept mux
              cell, deselected by the functional constraints.
+uncommitted  Review case S1: twenty one-packet all-skip pictures at
+             20 Mbit/s overflowed u_es_in while each was re-tested. A
+             slice that starts behind a backlog is now passed byte for byte
+             (Backlog pass-through), and SLICES_PASSED (0x1C) counts it.
+             The parser gains 2 flops and spi_regs 32.
 ===========  ==============================================================

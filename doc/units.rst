@@ -316,6 +316,15 @@ entropy_coding_mode_flag 0 and transform_8x8_mode_flag 0, of an SPS with
 frame_mbs_only_flag 1 and PicWidthInMbs of 80 or less. Every other slice is
 passed byte for byte.
 
+Such a slice is passed as well when it starts behind a backlog. In the
+cycle in which the parser would begin its header unit, it tests the words
+held in u_es_in (``committed_position - release_position``, registered)
+against the limit of the specification's section "Backlog pass-through",
+with R = PicSizeInMbs - first_mb_in_slice. A slice over the limit is sent
+as a passed NAL unit and the parser pulses ``evt_backlog_pass``, which
+SLICES_PASSED counts. The syntax decoder and the encoder never see the
+slice, so the row memories keep the entries of the last re-encoded slice.
+
 Unit sequences
 --------------
 

@@ -16,6 +16,7 @@ REG_SKIP_DISTANCE = 0x03
 REG_RATE_RATIO = 0x04
 REG_RESIDUAL_LEVEL = 0x05
 REG_PICTURE_LEVEL = 0x06
+REG_SLICES_PASSED = 0x1C
 RESET_VALUES = {REG_CONTROL: 0x3, REG_VIDEO_PID: 0x0100, REG_SKIP_DISTANCE: 4,
                 REG_RATE_RATIO: 192, REG_RESIDUAL_LEVEL: 0, REG_PICTURE_LEVEL: 0x2000}
 FRAME_TICKS = 3600
@@ -36,6 +37,8 @@ class Builder:
         self.dropped_candidates = 0
         self.audio_pts = 0
         self.filler_mix = (2, 1)
+        self.backlog_passes = ()
+        self.timed_registers = ()
 
     def content(self, **options):
         return gen.Content(self.rng, **options)
@@ -100,6 +103,8 @@ class Builder:
             ('pids', ' '.join('0x%04x:%d' % item for item in sorted(pids.items()))),
         ]
         lines += self.values
+        if self.backlog_passes:
+            lines.append(('backlog_passes', ' '.join('%d' % item for item in self.backlog_passes)))
         for note in self.notes:
             lines.append(('note', note))
         with open(os.path.join(directory, 'meta.txt'), 'w') as handle:
@@ -1039,6 +1044,158 @@ def case_dense_blocks():
     return builder
 
 
+def all_skip_pictures(builder, sps, pps, count, frame_num, pts, nals_before=()):
+    """Reference P pictures of P_Skip only, each small enough for one TS packet."""
+    for index in range(count):
+        spec = SliceSpec(pps, SLICE_P, 0, [Mb('skip')] * (sps.width_mbs * sps.height_mbs),
+                         frame_num=(frame_num + index) % 16, poc_lsb=2 * (frame_num + index) % 256)
+        nals, _ = builder.picture(sps, [spec], aud=1,
+                                  nals_before=nals_before if index == 0 else ())
+        builder.send(nals, pts + index * FRAME_TICKS, filler=False)
+
+
+def sparse_mbs(content, count, coded_every):
+    """Mostly P_Skip, with a coded P_L0_16x16 every coded_every macroblocks."""
+    mbs = []
+    for address in range(count):
+        if address % coded_every:
+            mbs.append(Mb('skip'))
+        else:
+            mbs.append(content.p_mb('p16x16'))
+    return mbs
+
+
+def case_static_burst():
+    builder = Builder('static_burst', 120, 'twenty one-packet all-skip 1280x720 P pictures back '
+                      'to back at 20 Mbit/s, then a P picture of over 4 kB')
+    builder.notes.append('the bench plays one TS packet every 75.2 us (20 Mbit/s); every '
+                         'all-skip picture takes longer to re-test than the next one takes to '
+                         'arrive, so slices start behind a backlog and some are passed')
+    builder.notes.append('nothing is dropped and no macroblock changes (RATE_RATIO 256, both '
+                         'levels at their maximum), so a passed slice and a re-encoded one give '
+                         'the same bytes, and the expected output holds whichever slices the '
+                         'chip passes')
+    sps = gen.Sps(sps_id=0, width_mbs=80, height_mbs=45, level_idc=31, crop=(0, 0, 0, 0))
+    pps = gen.Pps(0, sps, pic_init_qp=28)
+    content = builder.content(level=1.0, field=(6, -2))
+    start(builder)
+    all_skip_pictures(builder, sps, pps, 20, 1, 90000, nals_before=[sps.nal(), pps.nal()])
+    size = sps.width_mbs * sps.height_mbs
+    spec = SliceSpec(pps, SLICE_P, 0, sparse_mbs(content, size, 14), frame_num=21 % 16,
+                     poc_lsb=42)
+    nals, _ = builder.picture(sps, [spec], aud=1)
+    builder.send(nals, 90000 + 20 * FRAME_TICKS, filler=False)
+    builder.values.append(('large_picture_bytes', sum(len(nal) for nal in nals)))
+    closing_picture(builder, sps, pps, 22 % 16, 90000 + 21 * FRAME_TICKS, poc=44, count=size)
+    builder.registers[REG_RATE_RATIO] = 256
+    builder.registers[REG_RESIDUAL_LEVEL] = 0xFFFFFF
+    builder.registers[REG_PICTURE_LEVEL] = 0xFFFFFF
+    builder.timed_registers = (REG_SLICES_PASSED,)
+    return builder
+
+
+def case_mb_limit():
+    builder = Builder('mb_limit', 131, 'a P macroblock of 8,191 input bits, which is re-encoded, '
+                      'and one of 8,192 bits, which ends its slice with a syntax error')
+    builder.notes.append('the long macroblocks carry every luma and chroma coefficient at '
+                         'magnitudes of 340 to 480, and the first level of each block is '
+                         'adjusted until the macroblock layer and its mb_skip_run come to the '
+                         'wanted count')
+    sps = gen.Sps(sps_id=0, width_mbs=4, height_mbs=2)
+    pps = gen.Pps(0, sps, pic_init_qp=26)
+    content = builder.content(level=1.0, field=(5, -3))
+    mix = {'skip': 2, 'p16x16': 5, 'p16x8': 2, 'p8x16': 2, 'p8x8': 1}
+    size = sps.width_mbs * sps.height_mbs
+    rng = builder.rng
+
+    def long_mb():
+        sign = lambda: 340 if rng.random() < 0.5 else -340
+        mb = Mb('p16x16', refs=[0], mvs=[content.vector(12)])
+        mb.luma = [[sign() for _ in range(16)] for _ in range(16)]
+        mb.chroma_dc = [[sign() for _ in range(4)] for _ in range(2)]
+        mb.chroma_ac = [[[sign() for _ in range(15)] for _ in range(4)] for _ in range(2)]
+        return mb
+
+    # The level coded last in each block follows levels over 96, so its
+    # suffixLength is 6 and each 32 of magnitude adds one bit. The coded
+    # macroblock ahead makes the mb_skip_run a single bit.
+    def fitted(frame_num, position, wanted):
+        mbs = gen.random_mbs(content, SLICE_P, size, mix=mix)
+        mbs[position - 1] = content.p_mb('p16x16')
+        mbs[position] = long_mb()
+        spec = SliceSpec(pps, SLICE_P, 0, mbs, frame_num=frame_num, poc_lsb=2 * frame_num)
+        last = [block for block in mbs[position].luma]
+        last += [block for plane in mbs[position].chroma_ac for block in plane]
+
+        def measure():
+            _, records = gen.encode_picture(sps, random.Random(0), [spec])
+            return records[position][3] + 1
+
+        count = measure()
+        index = 0
+        while count != wanted and index < 4 * len(last):
+            block = last[index % len(last)]
+            step = 1 if count < wanted else -1
+            magnitude = abs(block[0]) + step
+            if not 97 <= magnitude <= 480:
+                index += 1
+                continue
+            old = block[0]
+            block[0] = magnitude if old > 0 else -magnitude
+            trial = measure()
+            if abs(trial - wanted) <= abs(count - wanted):
+                count = trial
+            else:
+                block[0] = old
+                index += 1
+        if count != wanted:
+            raise ValueError('no macroblock of %d bits' % wanted)
+        builder.notes.append('picture %d: macroblock %d holds %d input bits'
+                             % (frame_num, position, count))
+        return spec
+
+    start(builder)
+    idr(builder, sps, pps, content, 90000)
+    for frame_num, position, wanted in ((1, 2, 8191), (2, 5, 8192)):
+        nals, _ = builder.picture(sps, [fitted(frame_num, position, wanted)], aud=1)
+        builder.send(nals, 90000 + frame_num * FRAME_TICKS)
+    p_picture(builder, sps, pps, content, 3, 90000 + 3 * FRAME_TICKS, poc=6, mix=mix)
+    closing_picture(builder, sps, pps, 4, 90000 + 4 * FRAME_TICKS, poc=8)
+    builder.notes.append('pictures are counted from 0, the IDR picture')
+    builder.registers[REG_RESIDUAL_LEVEL] = 0xFFFFFF
+    builder.registers[REG_PICTURE_LEVEL] = 0xFFFFFF
+    return builder
+
+
+def case_slice_backlog():
+    builder = Builder('slice_backlog', 121, 'three slices of one 1280x720 P picture: slice 1 '
+                      'starts behind a backlog and is passed, slices 0 and 2 are re-encoded')
+    builder.notes.append('slice 0 (macroblocks 0 to 999) is P_Skip only and takes about '
+                         '30,000 cycles to re-test; the rest of the stream arrives meanwhile at '
+                         'the full input rate, so slice 1 (1000 to 2999, 2,600 macroblocks '
+                         'left, limit 176 words) starts with about 300 words held and is '
+                         'passed, and slice 2 (3000 to 3599, limit 400 words) starts with '
+                         'under 100 words and is re-encoded')
+    builder.notes.append('RATE_RATIO 0 drops every inter residual after the first output bits, '
+                         'so a re-encoded slice 1 or 2 differs from its input')
+    sps = gen.Sps(sps_id=1, width_mbs=80, height_mbs=45, level_idc=31, crop=(0, 0, 0, 0))
+    pps = gen.Pps(2, sps, pic_init_qp=27)
+    content = builder.content(level=1.0, field=(-5, 3))
+    start(builder)
+    mbs = [Mb('skip')] * 1000 + sparse_mbs(content, 2000, 24) + sparse_mbs(content, 600, 24)
+    specs = [SliceSpec(pps, SLICE_P, first, mbs[first:last], frame_num=1, poc_lsb=2)
+             for first, last in ((0, 1000), (1000, 3000), (3000, 3600))]
+    nals, _ = builder.picture(sps, specs, aud=1, nals_before=[sps.nal(), pps.nal()])
+    builder.send(nals, 90000, filler=False)
+    for name, nal in zip(('slice_0', 'slice_1', 'slice_2'), nals[-3:]):
+        builder.values.append((name + '_bytes', len(nal)))
+    closing_picture(builder, sps, pps, 2, 90000 + FRAME_TICKS, poc=4, count=80)
+    builder.registers[REG_RATE_RATIO] = 0
+    builder.registers[REG_RESIDUAL_LEVEL] = 0
+    builder.backlog_passes = (1,)
+    return builder
+
+
 CASES = {
     'workload': case_workload,
     'skip_r1': case_skip_r1,
@@ -1059,6 +1216,9 @@ CASES = {
     'slice_headers': case_slice_headers,
     'slice_data_errors': case_slice_data_errors,
     'dense_blocks': case_dense_blocks,
+    'static_burst': case_static_burst,
+    'mb_limit': case_mb_limit,
+    'slice_backlog': case_slice_backlog,
 }
 
 
@@ -1070,12 +1230,16 @@ def write_stream(path, data, title, masked=()):
             handle.write('%03x\n' % (flags | byte))
 
 
-def expected_outputs(directory, beats, registers):
+def expected_outputs(directory, beats, registers, backlog_passes=(), timed_registers=()):
     try:
         from model import trt
     except ImportError:
         return None
-    result = trt.run(beats, trt.Config.from_registers(registers))
+    config = trt.Config.from_registers(registers)
+    config.backlog_passes = tuple(backlog_passes)
+    result = trt.run(beats, config)
+    if timed_registers:
+        same_either_way(beats, config, result, timed_registers)
     write_stream(os.path.join(directory, 'out_pass.hex'), result.passed,
                  'passed packets: [9] continuity counter nibble not compared, [8] sync, '
                  '[7:0] data', set(result.pcr_counter_offsets))
@@ -1084,8 +1248,24 @@ def expected_outputs(directory, beats, registers):
     with open(os.path.join(directory, 'status.hex'), 'w') as handle:
         handle.write(HEADER + ', registers after the stream: [39:32] register, [31:0] data\n')
         for number, value in sorted(trt.register_file(result).items()):
-            handle.write('%02x%08x\n' % (number, value))
+            if number not in timed_registers:
+                handle.write('%02x%08x\n' % (number, value))
     return result
+
+
+def same_either_way(beats, config, result, timed_registers):
+    """A case whose passed slices depend on time must give the same output whichever slices
+    are passed: here with none and with every one."""
+    from model import trt
+    every = trt.run(beats, trt.Config(**dict(vars(config), backlog_passes=range(1 << 16))))
+    registers = trt.register_file(result)
+    changed = [number for number, value in trt.register_file(every).items()
+               if value != registers[number] and number not in timed_registers]
+    if every.video != result.video or every.passed != result.passed or changed:
+        raise ValueError('the output depends on which slices are passed (registers %s)'
+                         % ', '.join('0x%02X' % number for number in changed))
+    if not every.counters['backlog_slices']:
+        raise ValueError('no slice to pass')
 
 
 def main(argv=None):
@@ -1097,7 +1277,8 @@ def main(argv=None):
         builder = CASES[name]()
         directory = os.path.join(args.root, name)
         beats = builder.write(directory)
-        result = expected_outputs(directory, beats, builder.registers)
+        result = expected_outputs(directory, beats, builder.registers, builder.backlog_passes,
+                                  builder.timed_registers)
         summary = ' (inputs only)'
         if result is not None:
             summary = ', out %d passed and %d video packets' % (len(result.passed) // 188,

@@ -35,6 +35,7 @@ COUNTERS = [
     ('continuity_errors', 0x19),
     ('parse_errors', 0x1A),
     ('overflows', 0x1B),
+    ('backlog_slices', 0x1C),
 ]
 
 IRQ_BITS = [
@@ -64,6 +65,7 @@ class Config:
     rate_ratio: int = 192
     residual_level: int = 0
     picture_level: int = 0x2000
+    backlog_passes: tuple = ()
 
     @classmethod
     def from_registers(cls, registers):
@@ -174,7 +176,15 @@ def load_case(directory):
     if os.path.exists(path):
         for value in read_hex(path):
             registers[value >> 32] = value & 0xFFFFFFFF
-    return beats, Config.from_registers(registers)
+    config = Config.from_registers(registers)
+    path = os.path.join(directory, 'meta.txt')
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                key, _, value = line.strip().partition('=')
+                if key == 'backlog_passes':
+                    config.backlog_passes = tuple(int(item) for item in value.split())
+    return beats, config
 
 
 def dump(result, directory):

@@ -135,6 +135,8 @@ class Encoder:
         if kind == KIND_MB:
             self.macroblock(unit, tokens)
             return
+        for address, vectors in unit.get('macroblocks', ()):
+            self.macroblocks.append((address, vectors, len(self.trace)))
         if kind == KIND_PES:
             self.pid = unit.get('pid')
             for token in tokens[:-1]:

@@ -359,6 +359,7 @@ class Parser:
         self.predictor = InputPredictor()
         self.totals = TotalField()
         self.au = None
+        self.reencodable = 0
 
     # record stream
 
@@ -614,7 +615,13 @@ class Parser:
             return None
 
         if slice_header is not None and slice_header.reencode:
-            return self.slice_units(nal, slice_header)
+            ordinal = self.reencodable
+            self.reencodable += 1
+            if ordinal not in self.config.backlog_passes:
+                return self.slice_units(nal, slice_header)
+            self.counters['backlog_slices'] += 1
+            self.passed_units(nal, input_macroblocks(nal, slice_header))
+            return None
         self.passed_units(nal)
         return None
 
@@ -634,13 +641,16 @@ class Parser:
             else:
                 self.sets.pps_table.remove(leading_id(nal.rbsp, 0))
 
-    def passed_units(self, nal):
+    def passed_units(self, nal, macroblocks=()):
         data = self.es[nal.first:nal.end]
         tokens = bytes_tokens(data)
         for offset in range(0, len(tokens), PASSED_UNIT_TOKENS):
             chunk = tokens[offset:offset + PASSED_UNIT_TOKENS]
             size = min(len(data) - offset * 3, PASSED_UNIT_TOKENS * 3)
-            self.produce({'tokens': chunk, 'kind': 'passed', 'bytes': size})
+            unit = {'tokens': chunk, 'kind': 'passed', 'bytes': size}
+            if offset == 0 and macroblocks:
+                unit['macroblocks'] = macroblocks
+            self.produce(unit)
 
     def header_unit(self, nal, header):
         start = bytes(self.es[nal.first:nal.header + 1])
@@ -673,6 +683,37 @@ class Parser:
             error = (nal.rbsp_map[bit >> 3] if nal.rbsp else nal.header) + 1
         self.produce({'tokens': [KIND_RBSP_END << 28], 'kind': 'rbsp_end'})
         return error
+
+
+class InputSide:
+    """The input side alone, for the vectors of a slice that leaves byte for byte."""
+
+    def __init__(self):
+        self.predictor = InputPredictor()
+        self.totals = TotalField()
+        self.emitter = self
+        self.units = []
+
+    def next_index(self):
+        return 0
+
+    def produce(self, unit):
+        self.units.append(unit)
+
+
+def input_macroblocks(nal, header):
+    """(address, 16 vectors) of each macroblock of a passed slice, as far as it decodes. The
+    chip does not decode the slice, so an error here only ends the list."""
+    side = InputSide()
+    reader = BitReader(nal.rbsp, position=header.end)
+    complete = nal.status == 'complete'
+    try:
+        stop = reader.last_one() if complete else len(nal.rbsp) * 8
+        reader.end = max(stop, header.end)
+        SliceDecoder(side, header, reader, complete, stop).run()
+    except (Cut, StreamSyntaxError, BitstreamError):
+        pass
+    return list(side.predictor.stored.items())
 
 
 def remove_emulation(payload, base):
