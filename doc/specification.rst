@@ -560,12 +560,11 @@ Targets
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 6963854, the last change to ``rtl/``, and
-the layout, the sign-off run and the project's own checks are built from
-it. A later change to the RTL needs a reason from a report, a review or a
-failing test. The table lists the change that the first whole sign-off
-run called for before the freeze, and lists any later one with its reason
-in the same way.
+The RTL was first frozen as of commit 6963854 and is frozen again as of
+commit c38b2be, the last change to ``rtl/``; the layout, the sign-off run
+and the project's own checks are built from it. A later change to the RTL
+needs a reason from a report, a review or a failing test. The table lists
+each change with its reason.
 
 ===========  ==============================================================
 commit       reason
@@ -575,7 +574,12 @@ commit       reason
              merged the reset synchronizers' test bypass into logic that
              joins rst_n to the reset tree. The bypass is now one kept mux
              cell, deselected by the functional constraints.
-uncommitted  Review case S1: twenty one-packet all-skip pictures at
+f3ecd75      The clock groups held 1,965, 852, 2,974 and 1,763 scanned
+             flops against a quarter each within 10%, so chains crossed
+             groups. spi_regs and bank 1 of the vector store now run on
+             the group-1 clock (1,966, 1,918, 1,908 and 1,763), and each
+             group holds two chains of its own.
+c38b2be      Review case S1: twenty one-packet all-skip pictures at
              20 Mbit/s overflowed u_es_in while each was re-tested. A
              slice that starts behind a backlog is now passed byte for byte
              (Backlog pass-through), and SLICES_PASSED (0x1C) counts it.
