@@ -139,6 +139,23 @@ foreach rail {VDD VSS} {
   }
 }
 
+# A top-metal line wider than 30 um needs slits, so a wide span is cut into
+# fingers of at most pdn_pad_strap_max, tm2_wide_space apart.
+proc strap_fingers {low high} {
+  set step $::grid_step
+  set widest [dbu $::pdn_pad_strap_max]
+  set gap [expr {int(ceil(double([dbu $::tm2_wide_space]) / $step)) * $step}]
+  set count [expr {int(ceil(double($high - $low + $gap) / ($widest + $gap)))}]
+  set count [expr {max($count, 1)}]
+  set width [expr {($high - $low - ($count - 1) * $gap) / $count / $step * $step}]
+  set fingers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set start [expr {$low + $index * ($width + $gap)}]
+    lappend fingers [list $start [expr {$start + $width}]]
+  }
+  return $fingers
+}
+
 # TopVia2 arrays at the pitch and the larger enclosure of viagen67
 set tech [[ord::get_db] getTech]
 set grid_step [$tech getManufacturingGrid]
@@ -254,10 +271,15 @@ foreach side {north south west east} {
     set tech_layer [$tech findLayer $layer]
     set widths {}
     set cuts 0
+    set fingers {}
     foreach span [free_spans [lindex $pin $along] [lindex $pin [expr {$along + 2}]] $blocked] {
       lassign $span low high
       set low [expr {int(ceil(double($low) / $grid_step)) * $grid_step}]
       set high [expr {int(floor(double($high) / $grid_step)) * $grid_step}]
+      lappend fingers {*}[strap_fingers $low $high]
+    }
+    foreach finger $fingers {
+      lassign $finger low high
       if {$high - $low < $strap_min} {
         continue
       }

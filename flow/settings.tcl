@@ -114,6 +114,7 @@ set pdn_pad_straps {
   east {VDD TopMetal2}
 }
 set pdn_pad_strap_min 5.0
+set pdn_pad_strap_max 25.0
 
 # placement
 set place_density 0.60
