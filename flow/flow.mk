@@ -35,11 +35,15 @@ build/trial_route/macro_access.rpt: build/trial_route/toulon_chip.def flow/macro
 	    > build/trial_route/macro_access.log 2>&1; status=$$?; cat $@.part; \
 	    if [ $$status -eq 0 ]; then mv $@.part $@; else exit 1; fi
 
-layout_picture: doc/layout_placed.png
+layout_picture: doc/layout_placed.png doc/layout_routed.png
 doc/layout_placed.png: build/place/toulon_chip.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_RESOLUTION=3.6 \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > build/place/picture.log 2>&1 \
 	    || { tail -n 20 build/place/picture.log; exit 1; }
+doc/layout_routed.png: build/eco/toulon_chip.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_RESOLUTION=3.6 \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > build/eco/picture.log 2>&1 \
+	    || { tail -n 20 build/eco/picture.log; exit 1; }
 
 check_floorplan: build/place/toulon_chip.def
 	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/place/check_floorplan.log 2>&1; \
