@@ -556,6 +556,15 @@ Targets
      - 2% per rail
    * - Cycles per macroblock over one row (workload)
      - 400
+   * - Die area
+     - 6,130,000 um2
+
+The first estimate of the design's size was 31,000 standard cells. The
+frozen RTL synthesizes to about 45,000 at a bit window of 32, the smallest
+in its range, and every window size lands about 13,000 cells above the
+estimate, since the gap lies in the units. The planned size is therefore
+45,000 cells. The die is held at the 2,474 um square outline that 53%
+starting utilization gave at RTL freeze.
 
 RTL freeze
 ----------

@@ -28,4 +28,7 @@ signoff_second             sign-off          +0.407    0.000      +0.078  n/a   
 signoff_third              sign-off, open    +0.407    0.000      +0.078  n/a       0      884,342
 signoff_fourth             sign-off, pass    +0.407    0.000      +0.078  n/a       0      884,342
 groups_eco                 ECO, routed       +0.526    0.000      +0.109  n/a       0      883,257
+mutant_tests               bench             n/a       n/a        n/a     n/a       n/a    n/a
+backlog_pass               bench, ECO        +0.798    0.000      +0.119  n/a       0      887,053
+signoff_fifth              sign-off, fail    +0.565    0.000      +0.117  n/a       6      890,609
 =========================  ================  ========  =========  ======  ========  =====  ==========
