@@ -155,5 +155,5 @@ antenna_strict: build/gds/toulon_chip.gds
 	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > build/antenna_strict/strict.drc
 	! cmp -s $(KIT_DRC_DECKS)/antenna.drc build/antenna_strict/strict.drc
 	$(KLAYOUT) -b -r build/antenna_strict/strict.drc -rd input=$(abspath $<) -rd topcell=toulon_chip \
-	    -rd report=build/antenna_strict/antenna.lyrdb > build/antenna_strict/antenna.log 2>&1
+	    -rd report=$(abspath build/antenna_strict/antenna.lyrdb) > build/antenna_strict/antenna.log 2>&1
 	items=$$(grep -c '<item>' build/antenna_strict/antenna.lyrdb); echo "antenna_strict: $$items markers"; test $$items -eq 0
