@@ -31,4 +31,8 @@ groups_eco                 ECO, routed       +0.526    0.000      +0.109  n/a   
 mutant_tests               bench             n/a       n/a        n/a     n/a       n/a    n/a
 backlog_pass               bench, ECO        +0.798    0.000      +0.119  n/a       0      887,053
 signoff_fifth              sign-off, fail    +0.565    0.000      +0.117  n/a       6      890,609
+signoff_sixth              sign-off, pass    +0.565    0.000      +0.117  n/a       0      890,609
+release_1_0                release, pass     +0.565    0.000      +0.117  n/a       0      890,609
+ir_release                 IR drop           n/a       n/a        n/a     n/a       n/a    n/a
+scan_shift_release         scan simulation   n/a       n/a        n/a     n/a       n/a    n/a
 =========================  ================  ========  =========  ======  ========  =====  ==========

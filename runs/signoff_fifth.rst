@@ -1,5 +1,5 @@
 Fifth whole sign-off run: balanced groups, pad straps, backlog pass-through
-==========================================================================
+===========================================================================
 
 ``make signoff`` ran on a clean checkout of commit 96b757e, the first
 with the balanced clock groups, the ECO stage, the pad straps of every
