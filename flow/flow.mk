@@ -130,7 +130,8 @@ gds_density: build/gds/toulon_chip.gds
 	    grep -E 'Density %|Violated rules' $(abspath build/gds/density.log); exit $$status
 
 # hand-off views: GDS, abstract, a timing view and SPEF a corner, netlist, constraints
-# The extraction rules are nominal, so the three SPEFs are equal.
+# The extraction rules are nominal, so the three SPEFs agree but for the last
+# digits of a few dozen values.
 HANDOFF_DIR = build/handoff
 .PHONY: handoff
 handoff: build/gds/toulon_chip.gds build/eco/toulon_chip.odb flow/handoff.tcl

@@ -10,82 +10,105 @@ of 50 pads. The design is flat: one level, `toulon_chip`.
 
 ![Routed layout](doc/layout_routed.png)
 
-The picture is the routed design (run `signoff_third`): SRAM rows along
-the north and south edges with their pins facing the logic, the input FIFO
-on the west edge and the output buffer on the east edge, inside the pad
-ring. The placed design is in `doc/layout_placed.png`.
+The picture is the routed design of release 1.0 (`make layout_picture`):
+SRAM rows along the north and south edges with their pins facing the
+logic, the input FIFO on the west edge and the output buffer on the east
+edge, inside the pad ring. The placed design is in `doc/layout_placed.png`,
+and the static drop maps of both modes are in `doc/ir_func.png` and
+`doc/ir_shift.png`.
+
+## Release 1.0
+
+Release 1.0 is the layout of commit 392c269. The RTL is frozen at commit
+c38b2be (see the specification, section RTL freeze). `make signoff` on a
+clean checkout of that commit ended `SIGNOFF PASS` (run `signoff_sixth`),
+every own check passed and every bad-input target failed its check as it
+must, and `signoff run signoff/toulon_chip.toml --release` on the same
+build ended `SIGNOFF PASS` with nothing open (`release_1_0`).
+`signoff/pending` is empty. The design is signed off. Later commits add
+the run records, the documents and this README, and set the report of
+`make antenna_strict` to an absolute path; none changes an input of the
+layout or of sign-off.
 
 ## Targets and results
 
-The RTL is frozen (see the specification, section RTL freeze). Figures
-come from `make signoff` on a clean checkout of commit 69af114 (run
-`signoff_third`), whose rebuilt netlist and routed layout equal those of
-commit fb2a659 byte for byte, and from the project's own checks that
-`make signoff` runs on the same layout.
-
-The sign-off command ended `SIGNOFF OPEN`: 29 checks passed, and the one
-open item is the routing check's count of the bond pads' TopMetal2 plates
-as signal routing (`signoff/pending`). The design is therefore not signed
-off. Every own check passed.
+Figures come from run `signoff_sixth`, `make signoff` on a clean checkout
+of commit 392c269, and from the own checks that it runs on the
+same layout, unless the last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells (planned estimate) | about 31,000 | 44,431 standard cells, 41,901 without buffers and ties; sign-off counts 45,325 | `signoff_third` |
-| Cell count bar | at most 1.5 times 62,000 | pass | `signoff_third` |
-| Starting utilization | 53% | 53.5% cells and SRAMs over the core after routing, fill aside | `make utilization` |
-| Setup, every mode, slow and fast | clean | +0.407 ns worst (func, slow) | `signoff_third` |
-| Hold, every mode, slow and fast | clean | +0.078 ns worst | `signoff_third` |
-| Skew per domain, slow | 0.6 ns | core_clk 0.329, ts_in_clk 0.087, spi_sck 0.066, ts_out_launch 0.075 | `make clock_check` |
-| Skew per shift group, slow | 0.6 ns | 0.234 to 0.329 ns | `make clock_check` |
-| Core insertion delay from the pad, slow | 3.5 ns | 1.830 ns | `make clock_check` |
-| SRAM clock no later than its read registers | every SRAM | 0.061 ns least margin, slow | `make clock_check` |
-| Hold buffers | under 8% of cell area | 1.46% | `make hold_share` |
-| Static IR drop, func, 1.25 times the workload | 2% per rail | VDD 0.532%, VSS 0.476% | `make ir_func` |
-| Static IR drop, shift, 1.25 times the scan activity | 2% per rail | VDD 0.382%, VSS 0.309% | `make ir_shift` |
-| Static IR drop at the workload's own load (sign-off) | 1.6% | pass | `signoff_third` |
+| Cells | planned 45,000 (first estimate 31,000) | 45,107 in synthesis; 42,566 without buffers and ties | `signoff_sixth` |
+| Cell count bar | at most 1.5 times 62,000, buffers and ties aside | 42,566, pass | `signoff_sixth` |
+| Die area | at most 6,130,000 um2 | 6,120,700 um2 (2,474 um square) | `signoff_sixth` |
+| Starting utilization | 53% | 53.7% cells and SRAMs over the core after routing, fill aside | `make utilization` |
+| Setup, every mode, slow and fast | clean | +0.565 ns worst | `signoff_sixth` |
+| Hold, every mode, slow and fast | clean | +0.117 ns worst | `signoff_sixth` |
+| Skew per domain, slow | 0.6 ns | core_clk 0.393, ts_in_clk 0.096, spi_sck 0.077, ts_out_launch 0.083 | `make clock_check` |
+| Skew per shift group, slow | 0.6 ns | 0.256 to 0.323 ns | `make clock_check` |
+| Core insertion delay from the pad, slow | 3.5 ns | 1.876 ns | `make clock_check` |
+| SRAM clock no later than its read registers | every SRAM | least margin 0.046 ns slow, 0.027 ns fast (u_mv_in) | `make clock_check` |
+| Clock groups | a quarter of the scanned flops each, within 10% (1,707 to 2,087) | 1,968, 1,950, 1,908, 1,763; two chains inside each, none crossing | `make check_routed` |
+| Hold buffers | under 8% of cell area | 1.52% | `make hold_share` |
+| Static IR drop, func, 1.25 times the workload | 2% per rail | VDD 0.487%, VSS 0.443% | `make ir_func`, `ir_release` |
+| Static IR drop, shift, 1.25 times the scan activity | 2% per rail | VDD 0.331%, VSS 0.296% | `make ir_shift`, `ir_release` |
+| Static IR drop at the workload's own load (sign-off) | 1.6% | VDD 0.363%, VSS 0.333% | `signoff_sixth` |
+| Core supply pads joined to the core ring | every pad, all four sides | 10 of 10 by straps of their own | `make pad_straps` |
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | 0 violations on the GDS | `make tm2_spacing` |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `make check_routed` |
-| DRC (kit deck with density), LVS | clean | pass, pass | `signoff_third` |
-| Antennas | clean | pass; the stricter deck copy found no marker (on the layout of `signoff_first`) | `signoff_third`, `make antenna_strict` |
-| Scan shift through all eight chains, bursts of 1 and 3 | no mismatch | 22,665 load and 15,120 unload bits, 0 mismatches | `make scan_sim` |
-| Control outputs known after reset (four states) | none unknown | all six output ports known from reset on | `make four_state` |
-| Equivalence, placed netlist to RTL | proved | equivalent (scan_en held at 0) | `make eqcheck` at fb2a659 |
-| Cycles per macroblock (workload) | at most 400 | 213 | `signoff_third` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | `signoff_third` |
-| Coverage of lines and branches | 90% | pass | `signoff_third` |
-| Power at the workload | | 42.4 mW (typical) | `signoff_third` |
+| Signal layers (the specification: Metal1 to Metal5) | Metal1 to Metal5 | Metal2 to Metal5, 52,885 routed nets | `make check_routed` |
+| DRC (kit deck with density and extra rules), LVS | clean | pass, pass | `signoff_sixth` |
+| Antennas | clean | pass; the stricter deck copy found 0 markers on the release GDS | `signoff_sixth`, `release_1_0` |
+| Scan shift through all eight chains, bursts of 1 and 3 | no mismatch | 22,767 load and 15,744 unload bits, 0 mismatches | `make scan_sim`, `scan_shift_release` |
+| Control outputs known after reset (four states) | none unknown | all six output ports known from 167.7 ns on | `make four_state` |
+| Equivalence, placed scan-stitched netlist to RTL | proved | equivalent with scan_en held at 0 | `make equivalence` in CI (lane of the flow) |
+| Cycles per macroblock (workload) | at most 400 | 213 | `signoff_sixth` |
+| Mutants caught, the design's own bench | 85% of 30, 70% of 20 in control | 100%, 95% | `release_1_0` |
+| Coverage of lines and branches | 90% | 92.5%, 92.5% | `release_1_0` |
+| Power at the workload | | 42.55 mW (typical) | `signoff_sixth` |
+| CI time | about 20 minutes | 25 minutes beside two sign-off runs (32 minutes before, one step at a time) | CI rehearsal at 392c269 |
 
 ## Closed and open
 
-Closed: the specification, interface and unit documents, the review
-table, the reference model with its generator and nineteen cases, the RTL
-of every unit at full size (frozen), the chip testbench, the three mode
-constraints, synthesis, floorplan, power grid, scan swap and stitch,
-placement, clock tree, routing, the GDS with seal ring and fill, the whole
-sign-off run, the project's own sign-off scripts (each seen to fail on a
-broken input), `make signoff` and the hand-off views (`make handoff`).
+Closed: the specification, interface, unit and integration documents, the
+review tables, the reference model with its generator and twenty-two
+cases, the RTL of every unit at full size (frozen), the chip testbench,
+the three mode constraints, synthesis, floorplan, power grid with every
+core supply pad strapped to its ring, scan swap and stitch (two chains
+inside each balanced clock group), placement, clock tree, routing, the ECO
+stage on the routed database, the GDS with seal ring and fill, sign-off
+(`SIGNOFF PASS`), the release run, the project's own sign-off scripts
+(each seen to fail on a broken input), `make signoff` and the hand-off
+views (`make handoff`).
 
-Open:
+Open, and known limits:
 
-- Sign-off is not passed. The routing check counts each signal port's
-  bond-pad plate on TopMetal2 as routing above Metal5; it is listed in
-  `signoff/pending` as a fault of the command, and `make check_routed`
-  holds every routed signal wire to Metal1 to Metal5 in its place.
-- The design is 43% over the planned cell count.
-- Clock groups follow units and are unbalanced (1,965, 852, 2,974 and
-  1,763 flops against a quarter each within 10%), so chains cross groups.
-- The north and south supply pads reach the core ring only through the
-  pad ring's rails; the west and east pads connect directly. The drop is
-  within its limit.
-- Mutant survivors: the group-3 gate enable stuck at 1 in shift, the
-  8,191-bit macroblock limit, sample_valid and the ts input reset
-  synchronizer's first stage left without reset.
-- The RTL check proves all but 7 of 24,310 compare points, which rest on
-  random cycles.
+- The backlog pass-through review (`doc/design_review.rst`, section
+  "Review of the backlog pass-through") leaves these rows open: the bound
+  of 35 cycles per skipped macroblock is measured only for skips that
+  stay skipped, not for input skips re-coded as P_L0_16x16 (B4, serious);
+  the limit holds only for input paced at 20 Mbit/s, one packet start
+  every 75.2 us (B2, serious); the output depends on arrival time where a
+  slice is passed (B1, stated in the specification); a slice with 4,352 or
+  more macroblocks left is always passed, and a 1280x720 picture coded as
+  one slice is passed whole when more than 64 words are held at its header
+  (B6, B7); header bytes, other macroblock types and the interrupt of
+  SLICES_PASSED (B10, B11, B13).
+- Temporal direct in passed B slices is not protected by the skip rule
+  (review row B5; spatial direct is, by the colZeroFlag condition).
+- Mutant survivor 97 (the 8,191-bit limit in the cone of
+  `mvreq_in_mvd_x`) is judged equivalent at the pins by reasoning in
+  `runs/mutant_tests.rst`, not proved; so is a `sample_valid` without
+  reset in earlier draws.
+- The RTL check proves all but 8 of 24,412 compare points, which rest on
+  20,000 random cycles.
+- The fast-corner SRAM clock margin is thin: 0.027 ns at u_mv_in.
+- The design holds 45,107 cells against the planned 45,000 (the plan was
+  corrected from 31,000 after the first full pass; see the specification,
+  Targets).
+- The gate-level scan bench strobes outputs 29 ns after a group edge,
+  while the shift constraints guarantee them from 30 ns.
 - The own checks run under `make signoff`, not in CI, since they need the
   routed layout.
-- Review case S1 (backlog pass-through) is not built;
-  `doc/design_review.rst` lists it.
 
 ## Use
 
@@ -98,26 +121,36 @@ Test command (what CI runs):
 
     make ci
 
-It runs the model's self-tests, the sign-off bench, coverage and mutation
-checks, the long-header run at windows 48 and 64, synthesis and the flow
-through placement with its checks, the floorplan check and its failure on
-broken layouts, the equivalence proof and the early sign-off, and ends
-with a line `ci: N passed, N failed`.
+It runs three lanes side by side: the sign-off bench with coverage and
+mutation checks; the model's self-tests, the cases regenerated and
+compared, and the long-header run at windows 48 and 64; and synthesis and
+the flow through placement, with the checks on the placed design, the
+floorplan check and its failure on broken layouts, the equivalence proof
+of the placed, scan-stitched netlist (`make equivalence` with scan_en held
+at 0) and the early sign-off. It ends with a line
+`ci: N passed, N failed in S s` (about 23 minutes on this machine).
 
 Sign-off from a clean checkout:
 
     make signoff
 
-It rebuilds synthesis, the layout and the GDS, runs the sign-off command
-and then the project's own checks (`make own-checks`): `check_routed`,
-`four_state`, `scan_sim`, `clock_check`, `hold_share`, `utilization`,
-`tm2_spacing`, `ir_func`, `ir_shift`, and each check's `*_bad` target,
-which passes only when the check fails on a broken input. An own check
-that fails counts as open only while `signoff/pending` lists it.
+It rebuilds synthesis, the layout through the ECO stage and the GDS, runs
+the sign-off command and then the project's own checks
+(`make own-checks`): `check_routed`, `four_state`, `scan_sim`,
+`clock_check`, `hold_share`, `utilization`, `tm2_spacing`, `pad_straps`,
+`ir_func`, `ir_shift`, and each check's `*_bad` target, which passes only
+when the check fails on a broken input. An own check that fails counts as
+open only while `signoff/pending` lists it. The release run is
 
-Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make handoff`, `make antenna_strict`, `make equivalence`,
-`make layout_picture`, `make cases`.
+    signoff run signoff/toulon_chip.toml --release
+
+on the same build, which admits nothing open.
+
+Other targets: `make synth`, `make place`, `make route`, `make eco`,
+`make gds`, `make handoff` (GDS, abstract, timing views at the slow,
+typical and fast corners, SPEF, netlist, SDCs), `make antenna_strict`,
+`make equivalence`, `make layout_picture`, `make ir_pictures`,
+`make cases`.
 
 ## Layout of the repository
 
@@ -129,10 +162,10 @@ Other targets: `make synth`, `make place`, `make route`, `make gds`,
 | `tests/cases/` | generated cases with their expected outputs |
 | `tests/` | broken inputs for the own checks |
 | `constraints/` | one SDC per mode |
-| `flow/` | floorplan, power grid, scan, placement, clock, routing, GDS and check targets |
+| `flow/` | floorplan, power grid, scan, placement, clock, routing, ECO, GDS and check targets |
 | `scripts/` | own checks, GDS streaming and fill |
 | `views/` | sign-off views of the pad cells and bond pads |
 | `tools/` | the tool layer |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, unit formats, model, review, pictures |
+| `doc/` | specification, interface, unit formats, model, review, integration manual, pictures |
 | `runs/` | run table and records |
