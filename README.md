@@ -65,7 +65,7 @@ same layout, unless the last column names another run.
 | Mutants caught, the design's own bench | 85% of 30, 70% of 20 in control | 100%, 95% | `release_1_0` |
 | Coverage of lines and branches | 90% | 92.5%, 92.5% | `release_1_0` |
 | Power at the workload | | 42.55 mW (typical) | `signoff_sixth` |
-| CI time | about 20 minutes | 25 minutes beside two sign-off runs (32 minutes before, one step at a time) | CI rehearsal at 392c269 |
+| CI time | about 20 minutes | 22.7 minutes, the sign-off bench lane with its mutation check the longest (32 minutes before, one step at a time) | CI rehearsal on a clean clone of 0f08f89 |
 
 ## Closed and open
 
@@ -128,7 +128,8 @@ the flow through placement, with the checks on the placed design, the
 floorplan check and its failure on broken layouts, the equivalence proof
 of the placed, scan-stitched netlist (`make equivalence` with scan_en held
 at 0) and the early sign-off. It ends with a line
-`ci: N passed, N failed in S s` (about 23 minutes on this machine).
+`ci: N passed, N failed in S s` (about 23 minutes on this machine, most
+of it in the mutation check).
 
 Sign-off from a clean checkout:
 
