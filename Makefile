@@ -51,12 +51,25 @@ bench-windows:
 	        tb/run.sh '+test=long_headers +seed=6' || exit 1; \
 	done
 
+# The workload figure counts only for a re-encoded row. A broken input, the
+# workload held behind an all-skip picture so that its slice is passed, must
+# fail the workload run on SLICES_PASSED and print no figure.
+.PHONY: workload_bad
+workload_bad:
+	rm -rf build/bad_cases build/tb_workload_bad
+	python3 -m model.make_cases --bad --root build/bad_cases > /dev/null
+	if OUT=build/tb_workload_bad tb/run.sh '+test=workload +seed=1 +cases_root=build/bad_cases/ +workload_case=workload_held'; then \
+	    echo "workload_bad: the broken input passed"; exit 1; fi
+	grep -q 'SLICES_PASSED is 1, the row was passed' build/tb_workload_bad/run.*.log || { echo "workload_bad: failed, but not on SLICES_PASSED"; exit 1; }
+	! grep -q '^FIGURE mb_cycles' build/tb_workload_bad/run.*.log || { echo "workload_bad: a figure was printed"; exit 1; }
+	@echo "workload_bad: failed as it must, on SLICES_PASSED and without a figure"
+
 # continuous integration
 # Three lanes run side by side: the sign-off bench, the model and long-header
 # runs, and the flow with the checks on its placed design. Every step runs,
 # and the closing line counts them.
 CI_LANE_BENCH = ci-bench
-CI_LANE_MODEL = model-check bench-windows
+CI_LANE_MODEL = model-check bench-windows workload_bad
 CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad $(CI_EQUIVALENCE) ci-early
 CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW)
 CI_LOGS = build/ci

@@ -193,8 +193,9 @@ def closing_picture(builder, sps, pps, frame_num, pts, poc=0, count=None):
 
 # cases
 
-def case_workload():
-    builder = Builder('workload', 101, 'one macroblock row of a 1280x720 P picture at about '
+def case_workload(held=False):
+    name = 'workload_held' if held else 'workload'
+    builder = Builder(name, 101, 'one macroblock row of a 1280x720 P picture at about '
                       '185 bits per macroblock, video packets at full input rate')
     builder.notes.append('the slice holds row 0 only and has no reference picture in the '
                          'stream, so the stream is a throughput fragment, not a whole picture')
@@ -221,6 +222,15 @@ def case_workload():
 
     start(builder)
     spec = SliceSpec(pps, SLICE_P, 0, mbs, frame_num=1, poc_lsb=2)
+    if held:
+        # One all-skip picture ahead takes about 108,000 cycles to re-test while the
+        # row's packets arrive at the full input rate, so the row's slice starts with
+        # its own words held in u_es_in, over the limit of 64.
+        all_skip_pictures(builder, sps, pps, 1, 0, 90000 - 2 * 3600,
+                          nals_before=[sps.nal(), pps.nal()])
+        builder.purpose += ('; broken input: an all-skip picture ahead holds the row back, '
+                            'so its slice starts behind a backlog and is passed')
+        builder.backlog_passes = (1,)
     nals, records = builder.picture(sps, [spec], aud=1, nals_before=[sps.nal(), pps.nal()])
     slice_bytes = len(nals[-1])
     builder.send(nals, 90000, 90000 - 3600, filler=False)
@@ -1196,6 +1206,83 @@ def case_slice_backlog():
     return builder
 
 
+def recoded_rows(width, height):
+    """Macroblocks of a P picture in which every row below the first two re-codes the most
+    input P_Skip found (SKIP_DISTANCE 4): 38 of its 79 skips.
+
+    Rows 0 and 1 are coded in a period of four columns; in each later row a coded
+    macroblock with mvd 0 starts the row and 79 P_Skip follow. Below row 1 the columns
+    settle, in input and output vectors, to the period (1,-1) kept as (0,0), (1,-4)
+    re-coded, (3,-4) kept as (1,-4), (3,-1) re-coded (specification, Backlog
+    pass-through)."""
+    skip = Mb('skip')
+
+    def coded(vector):
+        return Mb('p16x16', refs=[0], mvs=[vector])
+
+    top = [coded((1, -5)), skip, coded((-24, -8)), coded((6, -24))]
+    second = [coded((4, 6)), coded((1, -1)), coded((-16, -4)), coded((3, -5))]
+    mbs = [coded((-10, -40))] + [top[column % 4] for column in range(width - 1)]
+    mbs += [coded((3, -8))] + [second[column % 4] for column in range(width - 1)]
+    for _ in range(2, height):
+        mbs += [Mb('p16x16', refs=[0], mvs=[Near(0, 0)])] + [skip] * (width - 1)
+    return mbs
+
+
+def case_recoded_skips():
+    builder = Builder('recoded_skips', 122, 'a 1280x720 P picture in one slice whose rows 2 to '
+                      '44 each re-code 38 of their 79 input P_Skip as P_L0_16x16 (SKIP_DISTANCE '
+                      '4), the densest share found')
+    builder.notes.append('rows 0 and 1 are coded P_L0_16x16 in a period of four columns; each '
+                         'later row is one coded macroblock with mvd 0 and 79 P_Skip')
+    builder.notes.append('RATE_RATIO 0 and RESIDUAL_LEVEL 0 drop every inter residual after '
+                         'the first output bits, so every P_L0_16x16 near its output skip '
+                         'predictor may become P_Skip')
+    sps = gen.Sps(sps_id=0, width_mbs=80, height_mbs=45, level_idc=31, crop=(0, 0, 0, 0))
+    pps = gen.Pps(0, sps, pic_init_qp=26)
+    start(builder)
+    mbs = recoded_rows(sps.width_mbs, sps.height_mbs)
+    spec = SliceSpec(pps, SLICE_P, 0, mbs, frame_num=1, poc_lsb=2)
+    nals, _ = builder.picture(sps, [spec], aud=1, nals_before=[sps.nal(), pps.nal()])
+    builder.send(nals, 90000, filler=False)
+    builder.values.append(('slice_bytes', len(nals[-1])))
+    closing_picture(builder, sps, pps, 2, 90000 + FRAME_TICKS, poc=4, count=80)
+    builder.registers[REG_RATE_RATIO] = 0
+    builder.registers[REG_RESIDUAL_LEVEL] = 0
+    return builder
+
+
+def case_recoded_far():
+    builder = Builder('recoded_far', 123, 'input P_Skip re-coded through the zero rule of the skip '
+                      'predictor, written with a long mvd (-4000, 0)')
+    builder.notes.append('in each odd row a P_L0_16x16 (0,0) after P_L0_16x8 (1,0) becomes P_Skip with vector (1,0); the '
+                         'P_Skip after it keep (1,0) on the output side and 0 on the input side, '
+                         'and the first P_Skip under far (4000,0) neighbours takes 0 on the input '
+                         'side (A is 0) but (4000,0) as the output predictor, so it is re-coded '
+                         'with mvd (-4000,0)')
+    sps = gen.Sps(sps_id=0, width_mbs=16, height_mbs=8)
+    pps = gen.Pps(0, sps, pic_init_qp=26)
+    start(builder)
+    skip = Mb('skip')
+
+    def coded(vector):
+        return Mb('p16x16', refs=[0], mvs=[vector])
+
+    # P_L0_16x8 is never a skip candidate, so these keep (1,0) on both sides
+    near = Mb('p16x8', refs=[0, 0], mvs=[(1, 0), (1, 0)])
+    mbs = []
+    for pair in range(4):
+        mbs += [near] * 6 + [coded((4000, 0))] * 10
+        mbs += [near] * 2 + [coded((0, 0))] + [skip] * 13
+    spec = SliceSpec(pps, SLICE_P, 0, mbs, frame_num=1, poc_lsb=2)
+    nals, _ = builder.picture(sps, [spec], aud=1, nals_before=[sps.nal(), pps.nal()])
+    builder.send(nals, 90000, filler=False)
+    closing_picture(builder, sps, pps, 2, 90000 + FRAME_TICKS, poc=4, count=16)
+    builder.registers[REG_RATE_RATIO] = 0
+    builder.registers[REG_RESIDUAL_LEVEL] = 0
+    return builder
+
+
 CASES = {
     'workload': case_workload,
     'skip_r1': case_skip_r1,
@@ -1219,6 +1306,14 @@ CASES = {
     'static_burst': case_static_burst,
     'mb_limit': case_mb_limit,
     'slice_backlog': case_slice_backlog,
+    'recoded_skips': case_recoded_skips,
+    'recoded_far': case_recoded_far,
+}
+
+
+# broken inputs for the bench's own checks, written only on request (--bad)
+BAD_CASES = {
+    'workload_held': lambda: case_workload(held=True),
 }
 
 
@@ -1272,9 +1367,12 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog='python3 -m model.make_cases')
     parser.add_argument('names', nargs='*', help='cases to write (default: all)')
     parser.add_argument('--root', default=ROOT)
+    parser.add_argument('--bad', action='store_true',
+                        help='write the named broken inputs (%s)' % ', '.join(BAD_CASES))
     args = parser.parse_args(argv)
-    for name in args.names or CASES:
-        builder = CASES[name]()
+    table = BAD_CASES if args.bad else CASES
+    for name in args.names or table:
+        builder = table[name]()
         directory = os.path.join(args.root, name)
         beats = builder.write(directory)
         result = expected_outputs(directory, beats, builder.registers, builder.backlog_passes,
