@@ -1254,26 +1254,25 @@ def case_recoded_skips():
 
 def case_recoded_far():
     builder = Builder('recoded_far', 123, 'input P_Skip re-coded through the zero rule of the skip '
-                      'predictor, written with a long mvd (-4000, 0)')
-    builder.notes.append('in each odd row a P_L0_16x16 (0,0) after P_L0_16x8 (1,0) becomes P_Skip with vector (1,0); the '
-                         'P_Skip after it keep (1,0) on the output side and 0 on the input side, '
-                         'and the first P_Skip under far (4000,0) neighbours takes 0 on the input '
-                         'side (A is 0) but (4000,0) as the output predictor, so it is re-coded '
-                         'with mvd (-4000,0)')
-    sps = gen.Sps(sps_id=0, width_mbs=16, height_mbs=8)
+                      'predictor, written with mvd (-16,0), (-31,-31), (-32,0), (-512,0) and '
+                      '(-4000,0)')
+    builder.notes.append('in each odd row a P_L0_16x16 (0,0) after P_L0_16x8 (1,0) becomes '
+                         'P_Skip with vector (1,0); the P_Skip after it keep (1,0) on the output '
+                         'side and 0 on the input side, and the first P_Skip under the far '
+                         'neighbours of the row above takes 0 on the input side (A is 0) but the '
+                         'far vector as its output predictor, so it is re-coded with the far '
+                         'vector as mvd, negated')
+    sps = gen.Sps(sps_id=0, width_mbs=16, height_mbs=10)
     pps = gen.Pps(0, sps, pic_init_qp=26)
     start(builder)
     skip = Mb('skip')
 
-    def coded(vector):
-        return Mb('p16x16', refs=[0], mvs=[vector])
-
     # P_L0_16x8 is never a skip candidate, so these keep (1,0) on both sides
     near = Mb('p16x8', refs=[0, 0], mvs=[(1, 0), (1, 0)])
     mbs = []
-    for pair in range(4):
-        mbs += [near] * 6 + [coded((4000, 0))] * 10
-        mbs += [near] * 2 + [coded((0, 0))] + [skip] * 13
+    for far in ((16, 0), (31, 31), (32, 0), (512, 0), (4000, 0)):
+        mbs += [near] * 6 + [Mb('p16x16', refs=[0], mvs=[far])] * 10
+        mbs += [near] * 2 + [Mb('p16x16', refs=[0], mvs=[(0, 0)])] + [skip] * 13
     spec = SliceSpec(pps, SLICE_P, 0, mbs, frame_num=1, poc_lsb=2)
     nals, _ = builder.picture(sps, [spec], aud=1, nals_before=[sps.nal(), pps.nal()])
     builder.send(nals, 90000, filler=False)
@@ -1281,7 +1280,6 @@ def case_recoded_far():
     builder.registers[REG_RATE_RATIO] = 0
     builder.registers[REG_RESIDUAL_LEVEL] = 0
     return builder
-
 
 CASES = {
     'workload': case_workload,
