@@ -1254,15 +1254,15 @@ def case_recoded_skips():
 
 def case_recoded_far():
     builder = Builder('recoded_far', 123, 'input P_Skip re-coded through the zero rule of the skip '
-                      'predictor, written with mvd (-16,0), (-31,-31), (-32,0), (-512,0) and '
-                      '(-4000,0)')
+                      'predictor, written with mvd (-15,-15), (-16,0), (-31,-31), (-32,0), '
+                      '(-512,0), (-4000,0), (-4000,-2000) and (-8000,-2000)')
     builder.notes.append('in each odd row a P_L0_16x16 (0,0) after P_L0_16x8 (1,0) becomes '
                          'P_Skip with vector (1,0); the P_Skip after it keep (1,0) on the output '
                          'side and 0 on the input side, and the first P_Skip under the far '
                          'neighbours of the row above takes 0 on the input side (A is 0) but the '
                          'far vector as its output predictor, so it is re-coded with the far '
                          'vector as mvd, negated')
-    sps = gen.Sps(sps_id=0, width_mbs=16, height_mbs=10)
+    sps = gen.Sps(sps_id=0, width_mbs=16, height_mbs=16)
     pps = gen.Pps(0, sps, pic_init_qp=26)
     start(builder)
     skip = Mb('skip')
@@ -1270,7 +1270,8 @@ def case_recoded_far():
     # P_L0_16x8 is never a skip candidate, so these keep (1,0) on both sides
     near = Mb('p16x8', refs=[0, 0], mvs=[(1, 0), (1, 0)])
     mbs = []
-    for far in ((16, 0), (31, 31), (32, 0), (512, 0), (4000, 0)):
+    for far in ((15, 15), (16, 0), (31, 31), (32, 0), (512, 0), (4000, 0), (4000, 2000),
+                (8000, 2000)):
         mbs += [near] * 6 + [Mb('p16x16', refs=[0], mvs=[far])] * 10
         mbs += [near] * 2 + [Mb('p16x16', refs=[0], mvs=[(0, 0)])] + [skip] * 13
     spec = SliceSpec(pps, SLICE_P, 0, mbs, frame_num=1, poc_lsb=2)
@@ -1280,6 +1281,38 @@ def case_recoded_far():
     builder.registers[REG_RATE_RATIO] = 0
     builder.registers[REG_RESIDUAL_LEVEL] = 0
     return builder
+
+def case_recoded_long():
+    builder = Builder('recoded_long', 124, 'a 1280x720 P picture in one slice whose rows 2 to 44 '
+                      'each re-code 38 of their 79 input P_Skip with mvd codes of 11 bits in both '
+                      'components (SKIP_DISTANCE 31)')
+    builder.notes.append('row 0 is P_L0_16x16 pairs of P_L0_16x8, never skip candidates, at the '
+                         'output vectors of the period; row 1 is P_L0_16x16 at its input vectors; '
+                         'each later row is P_L0_16x16 (24,-17) and 79 P_Skip')
+    builder.notes.append('the columns repeat every eight: (25,-22) kept as (-2,-1) twice, '
+                         '(22,-21) and (-1,1) re-coded, (-2,7) kept as (23,-24) twice, (-1,1) and '
+                         '(24,-17) re-coded')
+    sps = gen.Sps(sps_id=0, width_mbs=80, height_mbs=45, level_idc=31, crop=(0, 0, 0, 0))
+    pps = gen.Pps(0, sps, pic_init_qp=26)
+    start(builder)
+    period = [((25, -22), (-2, -1)), ((25, -22), (-2, -1)), ((22, -21), (22, -21)),
+              ((-1, 1), (-1, 1)), ((-2, 7), (23, -24)), ((-2, 7), (23, -24)),
+              ((-1, 1), (-1, 1)), ((24, -17), (24, -17))]
+    width, height = sps.width_mbs, sps.height_mbs
+    mbs = [Mb('p16x8', refs=[0, 0], mvs=[period[(x - 1) % 8][1]] * 2) for x in range(width)]
+    mbs += [Mb('p16x16', refs=[0], mvs=[period[(x - 1) % 8][0]]) for x in range(width)]
+    for _ in range(2, height):
+        mbs += [Mb('p16x16', refs=[0], mvs=[(24, -17)])] + [Mb('skip')] * (width - 1)
+    spec = SliceSpec(pps, SLICE_P, 0, mbs, frame_num=1, poc_lsb=2)
+    nals, _ = builder.picture(sps, [spec], aud=1, nals_before=[sps.nal(), pps.nal()])
+    builder.send(nals, 90000, filler=False)
+    builder.values.append(('slice_bytes', len(nals[-1])))
+    closing_picture(builder, sps, pps, 2, 90000 + FRAME_TICKS, poc=4, count=80)
+    builder.registers[REG_SKIP_DISTANCE] = 31
+    builder.registers[REG_RATE_RATIO] = 0
+    builder.registers[REG_RESIDUAL_LEVEL] = 0
+    return builder
+
 
 CASES = {
     'workload': case_workload,
@@ -1306,6 +1339,7 @@ CASES = {
     'slice_backlog': case_slice_backlog,
     'recoded_skips': case_recoded_skips,
     'recoded_far': case_recoded_far,
+    'recoded_long': case_recoded_long,
 }
 
 
