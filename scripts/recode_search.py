@@ -18,12 +18,13 @@ below the first two, whose macroblocks are free:
 - free: every macroblock of rows 0 and 1 and the first of every row is free.
 
 Both are random searches with fixed seeds, so a run repeats exactly. What
-they find is a lower bound on the densest share, not a proof.
+they find bounds the densest share from below; it is not a proof.
 
     python3 scripts/recode_search.py [--quick]
 
-The script first runs the layout of test case recoded_skips through the
-model and requires the SKIPS_RECODED count of that case's status file.
+The script first runs the layouts of test cases recoded_skips and
+recoded_long through the model and requires the SKIPS_CONVERTED and
+SKIPS_RECODED counts of their status files.
 """
 import argparse
 import math
@@ -46,7 +47,8 @@ def colzero(vector):
 
 
 def run(grid, width, height, distance):
-    """grid: per macroblock ('S',) input P_Skip, ('C', x, y) coded P_L0_16x16, ('I',) intra.
+    """grid: per macroblock ('S',) input P_Skip, ('C', x, y) coded P_L0_16x16, ('M',) coded
+    P_L0_16x16 with mvd 0, ('F', x, y) coded and never a skip candidate (P_L0_16x8), ('I',) intra.
     Returns one letter per macroblock: K kept skip, k kept skip whose vector changed,
     R re-coded skip, C coded and written coded, c coded and converted, I intra."""
     sides = ([None] * (width * height), [None] * (width * height))
@@ -91,8 +93,14 @@ def run(grid, width, height, distance):
                 field_in[index] = field_out[index] = (-1, 0, 0)
                 kinds.append('I')
                 continue
+            if entry[0] == 'M':
+                entry = ('C',) + predict(field_in, x, y)
             vector = skip_predictor(field_in, x, y) if entry[0] == 'S' else entry[1:3]
             field_in[index] = (0,) + tuple(vector)
+            if entry[0] == 'F':
+                field_out[index] = field_in[index]
+                kinds.append('C')
+                continue
             predictor = skip_predictor(field_out, x, y)
             if passes(vector, predictor):
                 field_out[index] = (0,) + tuple(predictor)
@@ -113,8 +121,19 @@ def case_layout(width, height):
     grid = [('C', -10, -40)] + [top[column % 4] for column in range(width - 1)]
     grid += [('C', 3, -8)] + [second[column % 4] for column in range(width - 1)]
     for _ in range(2, height):
-        # the case gives mvd 0 here: the vector is the input predictor, (0,-1)
-        grid += [('C', 0, -1)] + [('S',)] * (width - 1)
+        grid += [('M',)] + [('S',)] * (width - 1)
+    return grid
+
+
+def long_layout(width, height):
+    """The macroblocks of test case recoded_long (model/make_cases.py)."""
+    period = [((25, -22), (-2, -1)), ((25, -22), (-2, -1)), ((22, -21), (22, -21)),
+              ((-1, 1), (-1, 1)), ((-2, 7), (23, -24)), ((-2, 7), (23, -24)),
+              ((-1, 1), (-1, 1)), ((24, -17), (24, -17))]
+    grid = [('F',) + period[(x - 1) % 8][1] for x in range(width)]
+    grid += [('C',) + period[(x - 1) % 8][0] for x in range(width)]
+    for _ in range(2, height):
+        grid += [('C', 24, -17)] + [('S',)] * (width - 1)
     return grid
 
 
@@ -217,15 +236,18 @@ def main():
     parser.add_argument('-j', type=int, default=8)
     args = parser.parse_args()
 
-    kinds = run(case_layout(80, 45), 80, 45, 4)
-    expected = status_count('recoded_skips', 0x16)
-    print('case recoded_skips through this model: %d re-coded, status file %d'
-          % (kinds.count('R'), expected))
-    if kinds.count('R') != expected:
-        print('the model here disagrees with the reference model')
-        return 1
-    row = kinds[20 * 80:21 * 80]
-    print('row 20: %s (%d of 79 skips re-coded)' % (''.join(row), row.count('R')))
+    for case, layout, distance in (('recoded_skips', case_layout, 4),
+                                   ('recoded_long', long_layout, 31)):
+        kinds = run(layout(80, 45), 80, 45, distance)
+        counts = (kinds.count('c'), kinds.count('R'))
+        expected = (status_count(case, 0x15), status_count(case, 0x16))
+        print('case %s through this model: %d converted, %d re-coded; status file %d, %d'
+              % ((case,) + counts + expected))
+        if counts != expected:
+            print('the model here disagrees with the reference model')
+            return 1
+        row = kinds[20 * 80:21 * 80]
+        print('  row 20: %s (%d of 79 skips re-coded)' % (''.join(row), row.count('R')))
 
     scale = 10 if args.quick else 1
     tasks = [(periodic, (period, distance, 11, 20000 // scale))
@@ -233,12 +255,12 @@ def main():
     tasks += [(free, (24, 10, distance, 5, 60000 // scale)) for distance in (1, 2, 4, 8, 31)]
     with multiprocessing.Pool(args.j) as pool:
         results = pool.map(call, tasks)
-    best = 0.0
+    densest = 0.0
     print('search    size  D   seed  share  last row')
-    for kind, size, distance, seed, share, last in results:
-        print('%-8s %4d %3d %6d  %.3f  %s' % (kind, size, distance, seed, share, last))
-        best = max(best, share)
-    print('densest share found: %.3f' % best)
+    for kind, size, distance, seed, value, last in results:
+        print('%-8s %4d %3d %6d  %.3f  %s' % (kind, size, distance, seed, value, last))
+        densest = max(densest, value)
+    print('densest share of re-coded P_Skip found: %.3f' % densest)
     return 0
 
 
