@@ -261,10 +261,12 @@ unless a measured value is named.
        becomes 28 x (floor(R / 256) + 2 + J). At J = 2 the first slice
        of a 1280x720 picture is re-encoded only at W of 8 or less.
        Input outside the rule is counted in OVERFLOWS.
-     - The specification (Backlog pass-through) now states the 20 Mbit/s
-       pacing that the limit assumes and that a faster burst can
-       overflow; the limit is not widened for early packets, so this
-       stays open.
+     - The specification (Backlog pass-through) states the 20 Mbit/s
+       pacing that the limit assumes, and the interface document states
+       it as the arrival rule of the TS input (video packets at least
+       75.2 us apart and each whole within 10 us of its sync byte, other
+       PIDs free) with what input outside it does. The limit is not
+       widened for early packets: this stays a stated limit of the chip.
    * - B3
      - ``slice_remaining`` keeps R modulo 8,192, and the specification
        sets no limit on the height of a re-encoded picture. A 1280x2048
@@ -297,7 +299,17 @@ unless a measured value is named.
        with a divisor M such that c x (M - 1) + 98 is less than 9,024.
        At 42 cycles M is 213, which leaves W of 8 or less for the first
        slice of a 1280x720 picture.
-     - open
+     - The 3,600-macroblock case cannot be built: a re-coded skip needs a
+       changed neighbour, and the densest mix found re-codes 38 of the 79
+       P_Skip of a row (cases recoded_skips and recoded_long, 1,634
+       re-coded in a 1280x720 slice). Measured, a re-coded skip takes 42
+       to 51 cycles by its mvd codes and the densest picture 130,683. The
+       specification (Backlog pass-through) now counts packets from the
+       elapsed time under an arrival rule in bursts, with slices allowed
+       9,024 x (floor(R / 256) + 1) + 7,824 cycles. Holds for every mix at
+       R below 2,039 and at R = 3,600 (140,950 against 143,184), and for
+       the mixes found at every R; the share of one half is not proven
+       (review row C10). The RTL and release 1.0 are unchanged.
    * - B5
      - Not caused by this change. A P macroblock converted to P_Skip, or
        an input P_Skip kept as a skip, takes the output skip predictor
@@ -502,3 +514,126 @@ unless a measured value is named.
        of it rather than half. A passed slice drains the FIFO 11.7 times
        faster (48 against 4.1 cycles a byte) than the input fills it.
      - case ``static_burst`` (bench run ``big_sei``)
+
+Review of the derivation under re-coded skips
+---------------------------------------------
+
+The derivation of the backlog limit for input P_Skip that the skip rule
+re-codes (specification, Backlog pass-through) was reviewed twice against
+the specification and the change alone: the new text, the arrival rule of
+the interface document, the cases recoded_skips and recoded_far and the
+search script. Every figure was recomputed, the prediction facts were
+checked against the H.264 rules and on random pictures of a model of the
+rule, and mixes were searched for that break a claim. The fix column gives
+what was changed after the reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The credit of 6 cycles for each input bit does not hold packet by
+       packet. At R = 255 and W = 456, 120 coded P_L0_16x16 of 5 bits and
+       135 P_Skip take 9,138 cycles, past the 9,024 that the packet count
+       allows, so one packet more can come in while the slice frees about
+       13 words. With the first packet spread over its 75.2 us this gives
+       527 words.
+     - serious
+     - The derivation now counts packets from the elapsed time and no
+       longer credits bits. The arrival rule now asks for each video packet
+       whole within 10 us of its sync byte, which allows a slice up to
+       T_max = 9,024 x (floor(R / 256) + 1) + 7,824 cycles; the example
+       takes 9,138 against 16,848. A spread packet followed by bursts is
+       outside the rule and stated as such. Leaving one more packet in the
+       term, floor(R / 256) + 3, would make the burst condition needless
+       at a cost of 28 words of limit for every slice (36 words for the
+       first slice of a 1280x720 picture); not built.
+     - interface document, TS input; no bench case plays packets spread
+       out and then in bursts
+   * - C2
+     - The count-only figure for R = 3,600 was time less a credit for
+       bits, not an end time; the slice itself can take 139,000 cycles
+       or more.
+     - serious
+     - Recomputed as elapsed time: 140,950 cycles at any mix (first row
+       and row starts at 43, re-codes as the count allows at 43, one a
+       run at 51) against T_max of 143,184.
+     - holds
+   * - C3
+     - At SKIP_DISTANCE 31 a mix re-codes 38 of 79 P_Skip a row with mvd
+       codes of 11 bits in both components, at 43 cycles by the table.
+       The search script computed no mvd and could not have found it.
+     - minor
+     - Now case recoded_long: measured 42 or 43 cycles a re-code and
+       2,898 a row, 130,683 for the picture after its first macroblock.
+       The bound for the densest mixes uses 36.3 cycles a macroblock from
+       this case.
+     - case ``recoded_long`` (bench run ``skip``)
+   * - C4
+     - The cost table did not cover every reachable mvd: (-512, 0) was
+       measured at 44 against a stated 43, and no re-code with two long
+       mvd components was measured.
+     - minor
+     - recoded_far now also re-codes with (-15, -15), (-4,000, -2,000)
+       and (-8,000, -2,000), at 42, 49 and 51 cycles, and the table gives
+       the cost by code length. Codes of 29 bits (an mvd component of
+       8,192) are not measured.
+     - case ``recoded_far``
+   * - C5
+     - The run budget at half a run re-coded fails for runs of 91 or more
+       P_Skip, and the count assumed one converted macroblock a row.
+     - minor
+     - The run budget is gone with the bit credit. P_Skip after a row end
+       are kept at 0, so re-codes stay within one row. More converted
+       macroblocks in a row replace P_Skip that the count already allows
+       as re-codes.
+     - holds
+   * - C6
+     - The search script modelled the row start of recoded_skips at
+       (0,-1), not at its input predictor (3,0), so it counted 82
+       converted macroblocks against 39; its check compared only the
+       re-coded count, which happened to agree.
+     - minor
+     - The script now models a macroblock with mvd 0 and checks both the
+       converted and the re-coded counts of recoded_skips and
+       recoded_long against their status files.
+     - ``scripts/recode_search.py``
+   * - C7
+     - Rows started by an intra macroblock re-code as many P_Skip (39 of
+       79 in a search), and the cycles of intra and multi-partition
+       macroblocks at a row start are not in the table.
+     - minor
+     - The count bound takes row starts at 43 cycles, measured for
+       P_L0_16x16 only. An intra row start of more than 43 cycles takes
+       the count bound closer to T_max.
+     - open
+   * - C8
+     - The interface document said that the chip guarantees no loss, where
+       the limit rests on the mixes found for part of the range of R.
+     - minor
+     - Reworded: the limit is derived for the arrival rule, and the
+       specification says where it rests on the mixes found.
+     - holds
+   * - C9
+     - The prediction facts: which macroblocks change, equal predictors
+       under unchanged neighbours, the one-refIdx and B = C = A rules on
+       both sides, long mvds only through the zero rule on the input side
+       and at most one a run, zero at a row start and in the first row of
+       a slice; the link count and the bound (2N + 3c + rows) / 3.
+     - none
+     - Hold, by the rules and on random pictures with slices starting
+       mid-row, intra, P_L0_16x8 and far vectors.
+     - holds
+   * - C10
+     - The share of one half.
+     - none
+     - Supported: the solver finds no periodic field above half, and
+       random searches found rows of 39 of 79 re-coded, none above half.
+       It is not a proof, and the limit rests on it for R of 2,039 and
+       more, other than 3,600.
+     - open (no proof)

@@ -150,6 +150,22 @@ ts_in_err is read with the sync byte; a packet with the flag set is
 discarded and counted, and for the video PID the access unit in progress
 ends there.
 
+Arrival rule. The input cannot be stalled. The backlog limit that keeps the
+input FIFO from filling is derived for a paced stream in bursts:
+packets of the video PID must start at least 75.2 us apart (9,024 core
+cycles at 120 MHz, a 20 Mbit/s stream of 188-byte packets), and each must
+arrive whole within 10 us of its sync byte (1,200 core cycles; the 188
+bytes take 7 us at 27 MHz). Packets of other PIDs may come in between at any rate, since
+they do not enter the input FIFO. Under this rule a slice that could take
+longer to re-encode than the FIFO can absorb is passed byte for byte
+instead (specification, Backlog pass-through) and counted in
+SLICES_PASSED. Video packets outside the rule can fill the FIFO while a
+long run of P_Skip is re-tested: for example a burst of 20 packets at
+27 MHz (560 words against 512), or one packet spread over its 75.2 us
+followed by bursts, which lets one packet more into a slice than the limit
+allows for. The lost records are then counted in OVERFLOWS and the damaged
+access unit is ended.
+
 Transport stream output
 -----------------------
 

@@ -203,13 +203,18 @@ A 1280x720 picture coded as one slice is passed whole when more than 64
 words are held at its slice header, which the tail of a previous picture
 with many skipped macroblocks can leave.
 
-The derivation assumes the input paced at 20 Mbit/s or less, one packet
-start every 75.2 us at the most. The TS input accepts a byte on every
-ts_in_clk edge up to 27 MHz, so a source that bursts packets closer than
-that can overflow u_es_in in spite of the rule, and the overflow is then
-counted and handled as before.
+The derivation assumes the input paced at 20 Mbit/s or less, in bursts:
+packets of the video PID start at least 9,024 core cycles (75.2 us) apart,
+and each arrives whole within 1,200 cycles (10 us; 188 bytes at 27 MHz
+take 7 us) of its sync byte. Packets of other PIDs do not enter u_es_in. The interface
+document states this arrival rule for the TS input. A source that bursts
+video packets closer together, or that spreads a packet over its 75.2 us
+and then bursts the next ones, can overflow u_es_in in spite of the
+limit, and the overflow is then counted and handled as before.
 
-The limit is derived from these figures.
+The limit is derived from these figures. Cycles are core cycles measured on
+the RTL, per macroblock from one commit of its output vectors to the next,
+with the probe in ``tests/measure`` (record ``runs/recoded_skips.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +225,8 @@ The limit is derived from these figures.
      - Basis
    * - Input rate
      - 20 Mbit/s
-     - one 188-byte packet every 9,024 core cycles, 48 cycles a byte
+     - one 188-byte packet every 9,024 core cycles, 48 cycles a byte,
+       6 a bit
    * - u_es_in
      - 512 words
      - up to 7 bytes of one tag a word
@@ -228,10 +234,28 @@ The limit is derived from these figures.
      - at most 28
      - 184 payload bytes, split at most once between PES header and
        elementary-stream bytes
-   * - Skipped macroblock
-     - at most 35 cycles
-     - 30.0 measured (3,600 in 107,974 cycles), set by the six predictor
-       requests of each macroblock
+   * - Input P_Skip kept
+     - 30 cycles
+     - every one of 1,783 in case recoded_skips and 1,763 in
+       recoded_long; 3,600 in 107,974 cycles in an all-skip picture.
+       Set by the six predictor requests of each macroblock.
+   * - Input P_Skip re-coded
+     - at most 42 cycles with mvd codes of up to 9 bits, 43 with codes of
+       11 to 19 bits, 44 with one code of 21 bits or more, 51 with two
+       (the measurements rounded up; codes of 29 bits not measured)
+     - 1,634 in recoded_skips at 42 (mvd within 4); 1,634 in
+       recoded_long at 42 or 43 (codes of 11 bits in both components);
+       in recoded_far, mvd (-15, -15), (-16, 0) and (-32, 0) 42,
+       (-31, -31) 43, (-512, 0) and (-4,000, 0) 44, (-4,000, -2,000) 49,
+       (-8,000, -2,000) 51
+   * - Coded macroblock converted to P_Skip
+     - 30 cycles
+     - 39 in recoded_skips, 40 in recoded_long
+   * - Coded P_L0_16x16 written coded, no residual
+     - 40 to 43 cycles, 5 or more input bits
+     - 143 in recoded_skips, 162 in recoded_long; a macroblock with
+       residual takes more, and the workload takes 213 cycles for
+       185 bits
    * - Slice header and end
      - at most 98 cycles
      - 48 measured
@@ -240,28 +264,98 @@ The limit is derived from these figures.
      - 1.4 measured (1,483 bytes in 2,075 cycles); the output pins, at
        4 cycles a byte, bound it once u_out_buf is full
 
-The slowest slice for its size is a run of skipped macroblocks, which
-takes a few bytes and the most cycles per byte. With the bounds above, a
-slice of R macroblocks ends within 9,024 x (floor(R / 256) + 1) cycles,
-because 35 x 255 + 98 is less than 9,024. In that time at most
-floor(R / 256) + 1 packets complete, and one more may be partly written
-when the slice starts, because the writer counts the words of an open
-packet against the free space. At 28 words each this gives the term added
-to W, and at 20 Mbit/s or less the FIFO cannot overflow. For the 1280x720 case
-of twenty one-packet all-skip pictures, each picture takes 108,000 cycles
-to re-test while a new one arrives every 9,024 cycles, so the second picture
-already starts over the limit. A slice that is re-encoded just below the
-limit (3,600 skipped macroblocks in a 12-byte NAL unit, W = 64) ends within
-126,100 cycles, in which at most 14 packets complete and a 15th is partly
-written, 420 words against the 448 that the limit leaves.
+Words enter u_es_in beyond W only from the packet that is open when the
+slice starts, whose sync byte came less than 1,200 cycles before, and from
+packets whose sync byte falls within the slice. A slice of T cycles
+therefore lets in at most 1 + floor((T + 1,200) / 9,024) packets, of at most
+28 words each. The term allows floor(R / 256) + 2 packets, so the FIFO
+cannot overflow while a slice of R macroblocks ends within
 
-Other macroblocks carry input bits, and the input pays 6 cycles for each of
-them at 20 Mbit/s, so the skipped macroblock is the worst case as long as a
-coded macroblock takes at most 35 cycles plus 6 cycles per input bit. The
-cheapest coded macroblock, P_L0_16x16 with mvd 0 and no residual behind an
-mb_skip_run of 0, has 5 bits and takes 42.0 cycles of the 65 allowed, and
-the workload takes 213 cycles for 185 bits. A passed slice empties the
-FIFO more than ten times faster than the input fills it.
+   T_max = 9,024 x (floor(R / 256) + 1) + 7,824
+
+cycles. Words that the slice itself frees are not counted. A slice of
+P_Skip only takes 30 x R + 98 cycles, far inside. For the 1280x720 case of
+twenty one-packet all-skip pictures, each picture takes 108,000 cycles to
+re-test while a new one arrives every 9,024 cycles, so the second picture
+already starts over the limit.
+
+Coded macroblocks bring input bits, which the parser frees from u_es_in.
+A coded macroblock without residual takes 42 or 43 cycles for 5 or more
+bits, 13 more than a kept P_Skip. One more packet every 9,024 cycles needs
+694 of them, which free at least 60 words, so coded macroblocks move a
+slice no closer to overflow than the P_Skip that they replace. A re-coded
+P_Skip takes 42 to 51 cycles and brings no bits, so the limit holds only
+while re-coded skips are few enough. Which input skips are re-coded
+follows from the prediction rules:
+
+- A macroblock is changed when its output vector differs from its input
+  vector. Only two kinds can be: a coded P_L0_16x16 converted to P_Skip,
+  and an input P_Skip kept as P_Skip under an output skip predictor that
+  differs from its input vector. Both lie within SKIP_DISTANCE in each
+  component and on the same side of colZeroFlag. A re-coded P_Skip keeps
+  its input vector, as do coded macroblocks written coded and intra ones.
+  refIdx never changes.
+- An input P_Skip whose neighbours A, B and C (D where C is missing) are
+  all unchanged has equal skip predictors on both sides, and is kept
+  unchanged. So every re-coded P_Skip, and every changed one, has a changed
+  neighbour.
+- The median moves no more than its inputs do, so while the same rule
+  applies on both sides the two predictors lie within SKIP_DISTANCE of each
+  other, and so does the output 16x16 predictor that the mvd is taken
+  against. A P_Skip is then re-coded only when the predictors fall on the
+  two sides of colZeroFlag, or when the zero rule (A or B with refIdx 0 and
+  vector 0) applies on one side only. Only the zero rule on the input side
+  gives an input vector of 0 under a far output predictor, and so an mvd
+  longer than SKIP_DISTANCE. The P_Skip after such a macroblock then has A
+  at 0 on both sides, and so has every P_Skip after it up to the next
+  coded macroblock, so such re-codes are at most one in each run of
+  P_Skip.
+- A row that starts with P_Skip has the skip predictor 0 on both sides up
+  to its first coded or intra macroblock (no A, then A at 0). So every
+  re-coded P_Skip has a coded or intra macroblock before it in its row, and
+  the first row of a slice (its first PicWidthInMbs macroblocks, without B)
+  has none.
+- Each macroblock is A, B or C of at most three later ones, and of one more
+  through D at the second-last column. Every re-coded P_Skip and every
+  changed kept one takes one of these links from a changed macroblock, so
+  with k changed kept skips, c converted macroblocks and r re-coded skips
+  in a slice, r + k is at most 3 x (k + c) plus one for each row. Of N
+  P_Skip that can be re-coded, at most (2N + 3c + rows) / 3 are.
+- The densest mix found re-codes half of a row: 38 of the 79 P_Skip of
+  every row below two set-up rows, each row started by one coded
+  P_L0_16x16 with mvd 0. At SKIP_DISTANCE 4 (case recoded_skips) its
+  columns repeat every four: (1,-1) kept as (0,0), (1,-4) re-coded,
+  (3,-4) kept as (1,-4), (3,-1) re-coded. At SKIP_DISTANCE 31 (case
+  recoded_long) a period of eight re-codes with mvd codes of 11 bits in
+  both components. A solver shows that no field of P_Skip that repeats
+  every 12 columns or fewer and every 3 rows or fewer re-codes more than
+  half, for any vectors and SKIP_DISTANCE (``scripts/recode_periodic_bound.py``),
+  and random searches over pictures with free set-up rows
+  (``scripts/recode_search.py``) found none above half. That half is the
+  largest share of any slice is not proven.
+
+The bounds follow, for pictures 1280 samples wide:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mix
+     - Bound
+   * - Densest found: recoded_long, 130,683 cycles for the 3,599
+       macroblocks after its first (36.3 a macroblock); recoded_skips
+       35.9
+     - At 36.3 cycles a macroblock a slice ends within 36.3 x R + 111,
+       under T_max for every R up to 4,351, by 3,100 cycles or more.
+       recoded_skips re-encoded at W = 64 ends by 129,500, inside even
+       9,024 x 15 = 135,360.
+   * - Any mix, by the count: the first 80 macroblocks and each row
+       start at 43, re-coded skips as the count allows at 43 and one a
+       run at 51, the rest at 30
+     - Under T_max for every R below 2,039, and for R = 3,600 (a whole
+       picture): 140,950 against 143,184. From 2,039 on the count exceeds
+       T_max for R just below a multiple of 256, and the limit rests on
+       the mixes found.
 
 A passed slice makes no macroblock units. Neither side of the predictor
 and neither count row (u_mv_in, u_mv_out, u_nnz_in, u_nnz_out) is written

@@ -35,4 +35,5 @@ signoff_sixth              sign-off, pass    +0.565    0.000      +0.117  n/a   
 release_1_0                release, pass     +0.565    0.000      +0.117  n/a       0      890,609
 ir_release                 IR drop           n/a       n/a        n/a     n/a       n/a    n/a
 scan_shift_release         scan simulation   n/a       n/a        n/a     n/a       n/a    n/a
+recoded_skips              bench, analysis   n/a       n/a        n/a     n/a       n/a    n/a
 =========================  ================  ========  =========  ======  ========  =====  ==========

@@ -26,9 +26,10 @@ every own check passed and every bad-input target failed its check as it
 must, and `signoff run signoff/toulon_chip.toml --release` on the same
 build ended `SIGNOFF PASS` with nothing open (`release_1_0`).
 `signoff/pending` is empty. The design is signed off. Later commits add
-the run records, the documents and this README, and set the report of
-`make antenna_strict` to an absolute path; none changes an input of the
-layout or of sign-off.
+the run records, the documents and this README, set the report of
+`make antenna_strict` to an absolute path, and add bench cases and checks
+for the backlog limit (below); none changes the RTL or an input of the
+layout.
 
 ## Targets and results
 
@@ -70,7 +71,7 @@ same layout, unless the last column names another run.
 ## Closed and open
 
 Closed: the specification, interface, unit and integration documents, the
-review tables, the reference model with its generator and twenty-two
+review tables, the reference model with its generator and twenty-five
 cases, the RTL of every unit at full size (frozen), the chip testbench,
 the three mode constraints, synthesis, floorplan, power grid with every
 core supply pad strapped to its ring, scan swap and stitch (two chains
@@ -82,17 +83,29 @@ views (`make handoff`).
 
 Open, and known limits:
 
-- The backlog pass-through review (`doc/design_review.rst`, section
-  "Review of the backlog pass-through") leaves these rows open: the bound
-  of 35 cycles per skipped macroblock is measured only for skips that
-  stay skipped, not for input skips re-coded as P_L0_16x16 (B4, serious);
-  the limit holds only for input paced at 20 Mbit/s, one packet start
-  every 75.2 us (B2, serious); the output depends on arrival time where a
-  slice is passed (B1, stated in the specification); a slice with 4,352 or
-  more macroblocks left is always passed, and a 1280x720 picture coded as
-  one slice is passed whole when more than 64 words are held at its header
-  (B6, B7); header bytes, other macroblock types and the interrupt of
-  SLICES_PASSED (B10, B11, B13).
+- Backlog limit under re-coded skips (review row B4, record
+  `runs/recoded_skips.rst`): the densest re-coding found is half of the
+  P_Skip of a row (cases `recoded_skips` and `recoded_long`, 1,634
+  re-coded in a 1280x720 slice, 35.9 and 36.3 cycles a macroblock
+  measured). The specification now counts packets from the elapsed time,
+  since a second review showed that the old credit for input bits does not
+  hold packet by packet. Under the arrival rule now stated in the
+  interface document (video packets 75.2 us apart, each whole within
+  10 us), the limit holds for every mix at R below 2,039 and at R = 3,600,
+  and for the mixes found at every R. That half is the largest share is
+  not proven (row C10), and intra row starts are not measured (row C7).
+  No overflowing case was found, so the RTL and release 1.0 are unchanged.
+- The arrival rule itself is a stated limit (B2): video packets closer
+  than 75.2 us, or spread out and then in bursts, can overflow the input
+  FIFO. The output depends on arrival time where a slice is passed (B1,
+  stated in the specification); a slice with 4,352 or more macroblocks
+  left is always passed, and a 1280x720 picture coded as one slice is
+  passed whole when more than 64 words are held at its header (B6, B7);
+  header bytes, other macroblock types and the interrupt of SLICES_PASSED
+  (B10, B11, B13).
+- The workload run fails, and prints no figure, when its row was passed
+  under backlog; `make workload_bad` shows this on a held-back workload
+  (in CI).
 - Temporal direct in passed B slices is not protected by the skip rule
   (review row B5; spatial direct is, by the colZeroFlag condition).
 - Mutant survivor 97 (the 8,191-bit limit in the cone of
@@ -123,7 +136,8 @@ Test command (what CI runs):
 
 It runs three lanes side by side: the sign-off bench with coverage and
 mutation checks; the model's self-tests, the cases regenerated and
-compared, and the long-header run at windows 48 and 64; and synthesis and
+compared, the long-header run at windows 48 and 64, and the workload's
+failure on a held-back row (`make workload_bad`); and synthesis and
 the flow through placement, with the checks on the placed design, the
 floorplan check and its failure on broken layouts, the equivalence proof
 of the placed, scan-stitched netlist (`make equivalence` with scan_en held
@@ -161,10 +175,10 @@ typical and fast corners, SPEF, netlist, SDCs), `make antenna_strict`,
 | `tb/` | chip testbench; `tb/gate/` the gate-level benches |
 | `model/` | reference model, stream generator, output checker |
 | `tests/cases/` | generated cases with their expected outputs |
-| `tests/` | broken inputs for the own checks |
+| `tests/` | broken inputs for the own checks; `tests/measure/` the macroblock probe |
 | `constraints/` | one SDC per mode |
 | `flow/` | floorplan, power grid, scan, placement, clock, routing, ECO, GDS and check targets |
-| `scripts/` | own checks, GDS streaming and fill |
+| `scripts/` | own checks, GDS streaming and fill, the re-coding searches |
 | `views/` | sign-off views of the pad cells and bond pads |
 | `tools/` | the tool layer |
 | `signoff/` | sign-off configuration, locked limits, open items |
