@@ -142,11 +142,15 @@ Not done
 --------
 
 - No proof that half is the largest share of a slice that is not
-  periodic; the solver covers periods up to 12 columns and 3 rows.
+  periodic; the solver covers periods up to 12 columns and 3 rows. For R
+  of 2,039 and more, other than 3,600, the limit rests on it.
 - The costs are measured on these cases, not bounded for every mvd. Codes
   of 29 bits (an mvd component of 8,192) were not measured: the case with
   mvd (8,192, -2,047) ended its output inside that macroblock, which the
-  output checker cannot parse, so it was not kept.
-- A mix at half with every re-code at 43 cycles (SKIP_DISTANCE 16 or
-  more) would exceed the run budget; none was found, but the searches
-  charge re-codes by rounded-up measurements, not by the encoder.
+  output checker cannot parse, so it was not kept. Intra and
+  multi-partition macroblocks at a row start were not measured.
+- No bench case plays video packets spread out and then in bursts, the
+  input outside the arrival rule that can let one packet more into a
+  slice, and no overflow was built on the RTL.
+- The probe (``tests/measure``) is a measurement harness; it is not part
+  of the bench or of CI.
