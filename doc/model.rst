@@ -497,6 +497,12 @@ static_burst       twenty one-packet all-skip 1280x720 pictures and a 4.5 kB pic
                    chip passes
 slice_backlog      a 1280x720 picture of three slices whose second slice starts behind a
                    backlog and is passed, between two re-encoded slices
+recoded_skips      a 1280x720 slice in which every row below two set-up rows re-codes
+                   38 of its 79 input P_Skip (SKIP_DISTANCE 4)
+recoded_long       the same share at SKIP_DISTANCE 31, with mvd codes of 11 bits in
+                   both components
+recoded_far        input P_Skip re-coded through the zero rule of the skip predictor,
+                   with mvd from (-15,-15) to (-8000,-2000)
 =================  ==========================================================================
 
 Self-test
