@@ -63,10 +63,10 @@ same layout, unless the last column names another run.
 | Control outputs known after reset (four states) | none unknown | all six output ports known from 167.7 ns on | `make four_state` |
 | Equivalence, placed scan-stitched netlist to RTL | proved | equivalent with scan_en held at 0 | `make equivalence` in CI (lane of the flow) |
 | Cycles per macroblock (workload) | at most 400 | 213 | `signoff_sixth` |
-| Mutants caught, the design's own bench | 85% of 30, 70% of 20 in control | 100%, 95% | `release_1_0` |
-| Coverage of lines and branches | 90% | 92.5%, 92.5% | `release_1_0` |
+| Mutants caught, the design's own bench | 85% of 30, 70% of 20 in control | 100%, 95% | `release_1_0`; the same with the new cases in the CI rehearsal of 571e172 |
+| Coverage of lines and branches | 90% | 92.5%, 92.5% | `release_1_0`; the same in the CI rehearsal of 571e172 |
 | Power at the workload | | 42.55 mW (typical) | `signoff_sixth` |
-| CI time | about 20 minutes | 22.7 minutes, the sign-off bench lane with its mutation check the longest (32 minutes before, one step at a time) | CI rehearsal on a clean clone of 0f08f89 |
+| CI time | about 20 minutes | 23.0 minutes for 9 steps, the sign-off bench lane with its mutation check the longest | CI rehearsal on a clean clone of 571e172 |
 
 ## Closed and open
 
@@ -142,8 +142,8 @@ the flow through placement, with the checks on the placed design, the
 floorplan check and its failure on broken layouts, the equivalence proof
 of the placed, scan-stitched netlist (`make equivalence` with scan_en held
 at 0) and the early sign-off. It ends with a line
-`ci: N passed, N failed in S s` (about 23 minutes on this machine, most
-of it in the mutation check).
+`ci: N passed, N failed in S s` (`ci: 9 passed, 0 failed in 1382 s` on
+this machine for commit 571e172, most of it in the mutation check).
 
 Sign-off from a clean checkout:
 
