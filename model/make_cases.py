@@ -1314,6 +1314,32 @@ def case_recoded_long():
     return builder
 
 
+def case_recoded_starts():
+    builder = Builder('recoded_starts', 125, 'a 1280x720 P picture laid out as recoded_skips, '
+                      'with the rows started by I_16x16 without residual (rows 2 to 15), '
+                      'P_L0_16x8 (rows 16 to 29) and P_8x8 (rows 30 to 44), all with mvd 0')
+    builder.notes.append('every row from row 2 on re-codes 38 of its 79 P_Skip; the rows '
+                         'measure the cycles of the macroblock that starts a row')
+    sps = gen.Sps(sps_id=0, width_mbs=80, height_mbs=45, level_idc=31, crop=(0, 0, 0, 0))
+    pps = gen.Pps(0, sps, pic_init_qp=26)
+    start(builder)
+    mbs = recoded_rows(sps.width_mbs, sps.height_mbs)
+    for row in range(2, sps.height_mbs):
+        if row < 16:
+            first = Mb('i16x16')
+        elif row < 30:
+            first = Mb('p16x8', refs=[0, 0], mvs=[Near(0, 0), Near(0, 0)])
+        else:
+            first = Mb('p8x8', refs=[0] * 4, sub_types=[0] * 4, mvs=[[Near(0, 0)]] * 4)
+        mbs[row * sps.width_mbs] = first
+    spec = SliceSpec(pps, SLICE_P, 0, mbs, frame_num=1, poc_lsb=2)
+    nals, _ = builder.picture(sps, [spec], aud=1, nals_before=[sps.nal(), pps.nal()])
+    builder.send(nals, 90000, filler=False)
+    closing_picture(builder, sps, pps, 2, 90000 + FRAME_TICKS, poc=4, count=80)
+    builder.registers[REG_RATE_RATIO] = 0
+    builder.registers[REG_RESIDUAL_LEVEL] = 0
+    return builder
+
 CASES = {
     'workload': case_workload,
     'skip_r1': case_skip_r1,
@@ -1340,6 +1366,7 @@ CASES = {
     'recoded_skips': case_recoded_skips,
     'recoded_far': case_recoded_far,
     'recoded_long': case_recoded_long,
+    'recoded_starts': case_recoded_starts,
 }
 
 
