@@ -307,7 +307,7 @@ unless a measured value is named.
        specification (Backlog pass-through) now counts packets from the
        elapsed time under an arrival rule in bursts, with slices allowed
        9,024 x (floor(R / 256) + 1) + 7,824 cycles. Holds for every mix at
-       R below 2,039 and at R = 3,600 (140,950 against 143,184), and for
+       R below 1,791 and at R = 3,600 (142,270 against 143,184), and for
        the mixes found at every R; the share of one half is not proven
        (review row C10). The RTL and release 1.0 are unchanged.
    * - B5
@@ -560,9 +560,9 @@ what was changed after the reviews.
        bits, not an end time; the slice itself can take 139,000 cycles
        or more.
      - serious
-     - Recomputed as elapsed time: 140,950 cycles at any mix (first row
-       and row starts at 43, re-codes as the count allows at 43, one a
-       run at 51) against T_max of 143,184.
+     - Recomputed as elapsed time: 142,270 cycles at any re-code mix
+       (first row at 43, row starts at 73, re-codes as the count allows
+       at 43, one a run at 51) against T_max of 143,184.
      - holds
    * - C3
      - At SKIP_DISTANCE 31 a mix re-codes 38 of 79 P_Skip a row with mvd
@@ -606,12 +606,12 @@ what was changed after the reviews.
    * - C7
      - Rows started by an intra macroblock re-code as many P_Skip (39 of
        79 in a search), and the cycles of intra and multi-partition
-       macroblocks at a row start are not in the table.
+       macroblocks at a row start were not in the table.
      - minor
-     - The count bound takes row starts at 43 cycles, measured for
-       P_L0_16x16 only. An intra row start of more than 43 cycles takes
-       the count bound closer to T_max.
-     - open
+     - Measured in case recoded_starts: I_16x16 without residual 25
+       cycles, P_L0_16x16 and P_L0_16x8 42, P_8x8 73, each row with 38
+       of 79 re-coded. The count bound now takes row starts at 73.
+     - case ``recoded_starts`` (bench run ``skip``)
    * - C8
      - The interface document said that the chip guarantees no loss, where
        the limit rests on the mixes found for part of the range of R.
@@ -634,6 +634,6 @@ what was changed after the reviews.
      - none
      - Supported: the solver finds no periodic field above half, and
        random searches found rows of 39 of 79 re-coded, none above half.
-       It is not a proof, and the limit rests on it for R of 2,039 and
+       It is not a proof, and the limit rests on it for R of 1,791 and
        more, other than 3,600.
      - open (no proof)

@@ -503,6 +503,8 @@ recoded_long       the same share at SKIP_DISTANCE 31, with mvd codes of 11 bits
                    both components
 recoded_far        input P_Skip re-coded through the zero rule of the skip predictor,
                    with mvd from (-15,-15) to (-8000,-2000)
+recoded_starts     the layout of recoded_skips with I_16x16, P_L0_16x8 and P_8x8 at the
+                   row starts
 =================  ==========================================================================
 
 Self-test

@@ -256,6 +256,10 @@ with the probe in ``tests/measure`` (record ``runs/recoded_skips.rst``).
      - 143 in recoded_skips, 162 in recoded_long; a macroblock with
        residual takes more, and the workload takes 213 cycles for
        185 bits
+   * - Macroblock that starts a row, mvd 0, no residual
+     - I_16x16 25 cycles, P_L0_16x16 and P_L0_16x8 42, P_8x8 73 (16
+       input bits and more)
+     - case recoded_starts, 14 or 15 rows of each
    * - Slice header and end
      - at most 98 cycles
      - 48 measured
@@ -279,13 +283,17 @@ twenty one-packet all-skip pictures, each picture takes 108,000 cycles to
 re-test while a new one arrives every 9,024 cycles, so the second picture
 already starts over the limit.
 
-Coded macroblocks bring input bits, which the parser frees from u_es_in.
-A coded macroblock without residual takes 42 or 43 cycles for 5 or more
-bits, 13 more than a kept P_Skip. One more packet every 9,024 cycles needs
-694 of them, which free at least 60 words, so coded macroblocks move a
-slice no closer to overflow than the P_Skip that they replace. A re-coded
-P_Skip takes 42 to 51 cycles and brings no bits, so the limit holds only
-while re-coded skips are few enough. Which input skips are re-coded
+Coded macroblocks bring input bits, which the parser frees from u_es_in,
+one word for each 56 bits. Every coded macroblock measured takes less than
+3 cycles more than a kept P_Skip for each of its input bits (P_L0_16x16
+13 for 5, P_8x8 43 for 16, the workload's 183 for 185), while the input
+brings one word every 322 cycles, so coded macroblocks free more words
+than the packets that their extra cycles let in. This holds over packet
+intervals; where their extra cycles alone carry a slice past T_max, a
+packet comes in whole before the words are freed, so the bounds below
+count the cheap coded macroblocks at their cycles. A re-coded P_Skip
+takes 42 to 51 cycles and brings no bits, so the limit holds only while
+re-coded skips are few enough. Which input skips are re-coded
 follows from the prediction rules:
 
 - A macroblock is changed when its output vector differs from its input
@@ -349,11 +357,12 @@ The bounds follow, for pictures 1280 samples wide:
        under T_max for every R up to 4,351, by 3,100 cycles or more.
        recoded_skips re-encoded at W = 64 ends by 129,500, inside even
        9,024 x 15 = 135,360.
-   * - Any mix, by the count: the first 80 macroblocks and each row
-       start at 43, re-coded skips as the count allows at 43 and one a
-       run at 51, the rest at 30
-     - Under T_max for every R below 2,039, and for R = 3,600 (a whole
-       picture): 140,950 against 143,184. From 2,039 on the count exceeds
+   * - Any re-code mix, by the count: the first 80 macroblocks at 43,
+       each row started by a macroblock of at most 73 cycles, re-coded
+       skips as the count allows at 43 and one a run at 51, the rest at
+       30
+     - Under T_max for every R below 1,791, and for R = 3,600 (a whole
+       picture): 142,270 against 143,184. From 1,791 on the count exceeds
        T_max for R just below a multiple of 256, and the limit rests on
        the mixes found.
 

@@ -57,7 +57,7 @@ Cycles on the RTL
 -----------------
 
 Both cases are one 1280x720 slice, passed byte for byte against the model
-in bench run ``skip`` (seed 2) with SLICES_PASSED 0. The bench gives, from
+in bench run ``skip`` (seed 2) with SLICES_PASSED 0, as is recoded_starts. The bench gives, from
 the slice's first byte to the last video byte, closing picture and output
 included::
 
@@ -80,6 +80,11 @@ input P_Skip re-coded (1,634 each)      42             42 or 43
 coded, converted (39 and 40)            30             30
 coded, written coded (143 and 162)      42 or 43       40 to 43
 ======================================  =============  =============
+
+Case recoded_starts has the same layout with other macroblocks at the row
+starts (mvd 0, no residual): I_16x16 25 cycles (rows 2 to 15, 2,851 a
+row), P_L0_16x8 42 (rows 16 to 29, 2,868), P_8x8 73 (rows 30 to 44,
+2,899); 129,562 cycles for the picture after its first macroblock.
 
 Case recoded_far re-codes one P_Skip in each odd row through the zero rule
 of the skip predictor, with a long mvd:
@@ -112,11 +117,11 @@ mix                                         slice of R macroblocks     T_max
 recoded_skips at W = 64, R = 3,600          about 129,500 cycles       143,184
 recoded_long at W = 64, R = 3,600           about 130,800 cycles       143,184
 densest found, 36.3 a macroblock, any R     36.3 x R + 111             3,100 more
-any mix by the count, R = 3,600             140,950                    143,184
-any mix by the count, R below 2,039         under T_max                
+any mix by the count, R = 3,600             142,270                    143,184
+any mix by the count, R below 1,791         under T_max                
 ==========================================  =========================  ==========
 
-For R of 2,039 and more, other than 3,600, the limit rests on the mixes
+For R of 1,791 and more, other than 3,600, the limit rests on the mixes
 found. No case that overflows u_es_in within the arrival rule was found,
 so the RTL and release 1.0 are unchanged. A stream whose video packets
 arrive spread out and then in bursts can let one packet more into a slice
@@ -143,12 +148,13 @@ Not done
 
 - No proof that half is the largest share of a slice that is not
   periodic; the solver covers periods up to 12 columns and 3 rows. For R
-  of 2,039 and more, other than 3,600, the limit rests on it.
+  of 1,791 and more, other than 3,600, the limit rests on it.
 - The costs are measured on these cases, not bounded for every mvd. Codes
   of 29 bits (an mvd component of 8,192) were not measured: the case with
   mvd (8,192, -2,047) ended its output inside that macroblock, which the
-  output checker cannot parse, so it was not kept. Intra and
-  multi-partition macroblocks at a row start were not measured.
+  output checker cannot parse, so it was not kept. Row starts with
+  residual were not measured; the specification argues them from their
+  bits.
 - No bench case plays video packets spread out and then in bursts, the
   input outside the arrival rule that can let one packet more into a
   slice, and no overflow was built on the RTL.

@@ -71,7 +71,7 @@ same layout, unless the last column names another run.
 ## Closed and open
 
 Closed: the specification, interface, unit and integration documents, the
-review tables, the reference model with its generator and twenty-five
+review tables, the reference model with its generator and twenty-six
 cases, the RTL of every unit at full size (frozen), the chip testbench,
 the three mode constraints, synthesis, floorplan, power grid with every
 core supply pad strapped to its ring, scan swap and stitch (two chains
@@ -85,15 +85,16 @@ Open, and known limits:
 
 - Backlog limit under re-coded skips (review row B4, record
   `runs/recoded_skips.rst`): the densest re-coding found is half of the
-  P_Skip of a row (cases `recoded_skips` and `recoded_long`, 1,634
+  P_Skip of a row (cases `recoded_skips`, `recoded_long` and
+  `recoded_starts`, 1,634
   re-coded in a 1280x720 slice, 35.9 and 36.3 cycles a macroblock
   measured). The specification now counts packets from the elapsed time,
   since a second review showed that the old credit for input bits does not
   hold packet by packet. Under the arrival rule now stated in the
   interface document (video packets 75.2 us apart, each whole within
-  10 us), the limit holds for every mix at R below 2,039 and at R = 3,600,
+  10 us), the limit holds for every mix at R below 1,791 and at R = 3,600,
   and for the mixes found at every R. That half is the largest share is
-  not proven (row C10), and intra row starts are not measured (row C7).
+  not proven (row C10).
   No overflowing case was found, so the RTL and release 1.0 are unchanged.
 - The arrival rule itself is a stated limit (B2): video packets closer
   than 75.2 us, or spread out and then in bursts, can overflow the input
