@@ -339,8 +339,11 @@ follows from the prediction rules:
   every 12 columns or fewer and every 3 rows or fewer re-codes more than
   half, for any vectors and SKIP_DISTANCE (``scripts/recode_periodic_bound.py``),
   and random searches over pictures with free set-up rows
-  (``scripts/recode_search.py``) found none above half. That half is the
-  largest share of any slice is not proven.
+  (``scripts/recode_search.py``) found none above half. A single row can
+  re-code more than half of its P_Skip when the row above holds changed
+  macroblocks, each of which feeds two below it (B and C), but those rows
+  then re-code less. That half is the largest share of any slice is not
+  proven.
 
 The bounds follow, for pictures 1280 samples wide:
 

@@ -63,10 +63,10 @@ same layout, unless the last column names another run.
 | Control outputs known after reset (four states) | none unknown | all six output ports known from 167.7 ns on | `make four_state` |
 | Equivalence, placed scan-stitched netlist to RTL | proved | equivalent with scan_en held at 0 | `make equivalence` in CI (lane of the flow) |
 | Cycles per macroblock (workload) | at most 400 | 213 | `signoff_sixth` |
-| Mutants caught, the design's own bench | 85% of 30, 70% of 20 in control | 100%, 95% | `release_1_0`; the same with the new cases in the CI rehearsal of 571e172 |
-| Coverage of lines and branches | 90% | 92.5%, 92.5% | `release_1_0`; the same in the CI rehearsal of 571e172 |
+| Mutants caught, the design's own bench | 85% of 30, 70% of 20 in control | 100%, 95% | `release_1_0`; the same with the new cases in the CI rehearsal of dc7965d |
+| Coverage of lines and branches | 90% | 92.5%, 92.5% | `release_1_0`; the same in the CI rehearsal of dc7965d |
 | Power at the workload | | 42.55 mW (typical) | `signoff_sixth` |
-| CI time | about 20 minutes | 23.0 minutes for 9 steps, the sign-off bench lane with its mutation check the longest | CI rehearsal on a clean clone of 571e172 |
+| CI time | about 20 minutes | 24.1 minutes for 9 steps, the sign-off bench lane with its mutation check the longest | CI rehearsal on a clean clone of dc7965d |
 
 ## Closed and open
 
@@ -143,8 +143,8 @@ the flow through placement, with the checks on the placed design, the
 floorplan check and its failure on broken layouts, the equivalence proof
 of the placed, scan-stitched netlist (`make equivalence` with scan_en held
 at 0) and the early sign-off. It ends with a line
-`ci: N passed, N failed in S s` (`ci: 9 passed, 0 failed in 1382 s` on
-this machine for commit 571e172, most of it in the mutation check).
+`ci: N passed, N failed in S s` (`ci: 9 passed, 0 failed in 1447 s` on
+this machine for commit dc7965d, most of it in the mutation check).
 
 Sign-off from a clean checkout:
 
