@@ -3,7 +3,8 @@ SHELL := /bin/bash
 THREADS ?= 4
 
 # the sources that sign-off reads
-RTL_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(sort $(wildcard rtl/*.v)))
+DESIGN_FILE ?= design.json
+RTL_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null),$(sort $(wildcard rtl/*.v)))
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 SYNTH_DIR ?= build/synth
@@ -26,6 +27,7 @@ include tools/tools.mk
 -include flow/checks.mk
 -include flow/power.mk
 -include tools/power_sim.mk
+-include flow/eco1.mk
 
 .PHONY: synth ci ci-bench ci-flow ci-early model-check cases
 
@@ -121,16 +123,17 @@ signoff:
 	    status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SKIP) |^SIGNOFF' build/signoff.log; \
 	    $(MAKE) own-checks || status=1; exit $$status
 
+OWN_CHECKS_DIR ?= build/own_checks
 own-checks:
-	@mkdir -p build/own_checks
+	@mkdir -p $(OWN_CHECKS_DIR)
 	@status=0; \
 	for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
-	    if $(MAKE) $$check > build/own_checks/$$check.log 2>&1; then \
+	    if $(MAKE) $$check > $(OWN_CHECKS_DIR)/$$check.log 2>&1; then \
 	        echo "pass  $$check"; \
 	    elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
 	        echo "open  $$check (signoff/pending)"; \
 	    else \
-	        echo "FAIL  $$check (build/own_checks/$$check.log)"; status=1; \
+	        echo "FAIL  $$check ($(OWN_CHECKS_DIR)/$$check.log)"; status=1; \
 	    fi; \
 	done; \
 	exit $$status

@@ -51,9 +51,10 @@ check_floorplan: build/place/toulon_chip.def
 
 # the same check on the routed layout, whose chains pass hold and repair buffers
 .PHONY: check_routed
-check_routed: build/eco/toulon_chip.def
-	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > build/eco/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(pass|FAIL) |^floorplan check' build/eco/check_floorplan.log; exit $$status
+ROUTED_CHECK_DEF ?= build/eco/toulon_chip.def
+check_routed: $(ROUTED_CHECK_DEF)
+	CHECK_DEF=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(dir $<)check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(pass|FAIL) |^floorplan check' $(dir $<)check_floorplan.log; exit $$status
 
 check_floorplan_bad: build/place/toulon_chip.def
 	OPENROAD="$(OPENROAD)" tests/flow_check/bad_inputs.sh $< build/flow_check
