@@ -21,6 +21,7 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_CONSTANTS ?=
 
 SIGNOFF_CONFIG = signoff/toulon_chip.toml
+SIGNOFF_CONFIG_ECO1 = signoff/toulon_chip_eco1.toml
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -28,6 +29,7 @@ include tools/tools.mk
 -include flow/power.mk
 -include tools/power_sim.mk
 -include flow/eco1.mk
+-include tests/faults/faults.mk
 
 .PHONY: synth ci ci-bench ci-flow ci-early model-check cases
 
@@ -71,7 +73,7 @@ workload_bad:
 # runs, and the flow with the checks on its placed design. Every step runs,
 # and the closing line counts them.
 CI_LANE_BENCH = ci-bench
-CI_LANE_MODEL = model-check bench-windows workload_bad
+CI_LANE_MODEL = ci-design-1-0 eco1-rtl-check model-check bench-windows workload_bad sequencer_bad
 CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad $(CI_EQUIVALENCE) ci-early
 CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW)
 CI_LOGS = build/ci
@@ -97,8 +99,13 @@ ci:
 	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
+# the bench, coverage and mutants run on release 1.1, whose RTL is the
+# patched copy; 1.0's bench runs in make signoff
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG_ECO1) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_bench
+
+ci-design-1-0:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff_design_1_0
 
 ci-flow: synth
 	$(MAKE) place
@@ -108,22 +115,33 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
 
 # sign-off: every result rebuilt to the GDS, then the sign-off command and
-# the project's own checks. An own check that fails passes here only while
-# signoff/pending lists it under its own name.
+# the project's own checks, for release 1.0 and then for its ECO, release
+# 1.1. An own check that fails passes here only while signoff/pending lists
+# it under its own name.
 OWN_CHECKS = check_routed four_state scan_sim clock_check hold_share utilization tm2_spacing pad_straps ir_func ir_shift
 OWN_BAD_CHECKS = four_state_bad scan_sim_bad clock_check_bad hold_share_bad utilization_bad tm2_spacing_bad pad_straps_bad ir_bad
 SIGNOFF_OUT ?= build/signoff/toulon_chip
+SIGNOFF_OUT_ECO1 ?= build/signoff/toulon_chip_eco1
 SIGNOFF_JOBS ?= 6
+SIGNOFF_SUMMARY = grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SKIP) |^SIGNOFF'
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-1-0 signoff-1-1 own-checks
 signoff:
+	status=0; $(MAKE) signoff-1-0 || status=1; $(MAKE) signoff-1-1 || status=1; exit $$status
+
+signoff-1-0:
 	$(MAKE) synth
 	$(MAKE) gds final-netlist route_timing
 	mkdir -p build; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > build/signoff.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SKIP) |^SIGNOFF' build/signoff.log; \
+	    status=$$?; $(SIGNOFF_SUMMARY) build/signoff.log; \
 	    $(MAKE) own-checks || status=1; exit $$status
 
-OWN_CHECKS_DIR ?= build/own_checks
+signoff-1-1:
+	$(MAKE) eco1
+	mkdir -p build; signoff run $(SIGNOFF_CONFIG_ECO1) --out $(SIGNOFF_OUT_ECO1) -j $(SIGNOFF_JOBS) > build/signoff_eco1.log 2>&1; \
+	    status=$$?; $(SIGNOFF_SUMMARY) build/signoff_eco1.log; \
+	    $(MAKE) eco1-own-checks || status=1; exit $$status
+
 own-checks:
 	@mkdir -p $(OWN_CHECKS_DIR)
 	@status=0; \

@@ -27,14 +27,18 @@ eco1-rtl-check:
 	done
 	@echo "eco1: the patched copies equal rtl/ with eco/eco1.patch"
 
+# synthesis of the patched RTL, by the synthesis rule with the ECO's design file
 eco1-synth: $(ECO1_SYNTH)
+ifneq ($(SYNTH_DIR),$(ECO1_DIR)/synth)
 $(ECO1_SYNTH): tools/synth.tcl tools/cell_counts.awk $(ECO1_RTL) $(SDC_FILES)
 	$(MAKE) synth DESIGN_FILE=$(ECO1_DESIGN) SYNTH_DIR=$(ECO1_DIR)/synth
+endif
 
 # 1. changed cones, by simulation of both netlists
-$(ECO1_PATCH): $(ECO1_SYNTH) $(FINAL_NETLIST) build/eco/toulon_chip.def flow/eco1_cone.py
+ECO1_BASE_NETLIST = build/final/toulon_chip.v
+$(ECO1_PATCH): $(ECO1_SYNTH) $(ECO1_BASE_NETLIST) build/eco/toulon_chip.def flow/eco1_cone.py
 	mkdir -p $(dir $@)
-	python3 flow/eco1_cone.py --patched $(ECO1_SYNTH) --routed $(FINAL_NETLIST) --def build/eco/toulon_chip.def \
+	python3 flow/eco1_cone.py --patched $(ECO1_SYNTH) --routed $(ECO1_BASE_NETLIST) --def build/eco/toulon_chip.def \
 	    $(addprefix --liberty ,$(ECO1_LIBERTY)) --out $@ > $(dir $@)cone.log; \
 	    status=$$?; cat $(dir $@)cone.log; exit $$status
 
@@ -59,8 +63,10 @@ eco1-timing: $(ECO1_LAYOUT)/toulon_chip.odb flow/timing_report.tcl
 	grep -H 'wns' $(ECO1_LAYOUT)/timing_*_*.txt
 
 eco1-netlist: $(ECO1_NETLIST)
-$(ECO1_NETLIST): $(ECO1_DEF)
-	$(MAKE) final-netlist FINAL_DEF=$(ECO1_DEF) FINAL_NETLIST=$(ECO1_NETLIST)
+$(ECO1_NETLIST): $(ECO1_DEF) tools/hooks/write_netlist.tcl
+	mkdir -p $(dir $@)
+	PLACED_DEF=$(ECO1_DEF) NETLIST_OUT=$@ $(PNR) -no_splash -exit tools/hooks/write_netlist.tcl > $@.log 2>&1 \
+	    || { tail -n 20 $@.log; exit 1; }
 
 # layout stream, seal ring and fill as for 1.0
 eco1-gds: $(ECO1_GDS)

@@ -8,6 +8,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set db [ord::get_db]
 set out $::env(FLOW_OUT)
+set eco1_setup_margin 0.5
 set log [open $out/eco1.rpt w]
 
 proc note {text} {
@@ -174,16 +175,6 @@ proc target_of {inst placed_targets} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
-set targets [dict create]
-for {set pass 0} {$pass < 4} {incr pass} {
-  foreach inst $added {
-    set target [target_of $inst $targets]
-    if {[llength $target] == 2} {
-      dict set targets [$inst getName] $target
-    }
-  }
-}
-
 proc free_runs {index} {
   # spans of fill cells or empty sites between the row's other cells
   set runs {}
@@ -211,65 +202,136 @@ proc free_runs {index} {
   return $runs
 }
 
-set fill_removed {}
-foreach inst $added {
-  set name [$inst getName]
-  if {![dict exists $targets $name]} {
-    error "eco1: no placed neighbour for $name"
-  }
-  lassign [dict get $targets $name] tx ty
-  set width [[$inst getMaster] getWidth]
-  set home [row_index $ty]
-  set best {}
-  for {set step 0} {$step < 60} {incr step} {
-    if {[llength $best] > 0 && [lindex $best 0] < $step * $row_height} {
-      break
-    }
-    foreach index [lsort -unique [list [expr {$home - $step}] [expr {$home + $step}]]] {
-      if {$index < 0 || $index >= $row_count} {
-        continue
-      }
-      set y [expr {$row_bottom + $index * $row_height}]
-      foreach run [free_runs $index] {
-        lassign $run left right x0 orient
-        if {$right - $left < $width} {
-          continue
-        }
-        set x [expr {$x0 + round(double($tx - $width / 2 - $x0) / $site_width) * $site_width}]
-        set x [expr {min(max($x, $left), $right - $width)}]
-        set x [expr {$x0 + (($x - $x0 + $site_width - 1) / $site_width) * $site_width}]
-        if {$x + $width > $right} {
-          continue
-        }
-        set cost [expr {abs($x + $width / 2 - $tx) + abs($y - $ty)}]
-        if {[llength $best] == 0 || $cost < [lindex $best 0]} {
-          set best [list $cost $index $x $y $orient]
-        }
+proc place_cells {cells} {
+  global block row_cells row_count row_bottom row_height site_width fill_removed
+  set targets [dict create]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $cells {
+      set target [target_of $inst $targets]
+      if {[llength $target] == 2} {
+        dict set targets [$inst getName] $target
       }
     }
   }
-  if {[llength $best] == 0} {
-    error "eco1: no room for $name"
-  }
-  lassign $best cost index x y orient
+  foreach inst $cells {
+    set name [$inst getName]
+    if {![dict exists $targets $name]} {
+      error "eco1: no placed neighbour for $name"
+    }
+    lassign [dict get $targets $name] tx ty
+    set width [[$inst getMaster] getWidth]
+    set home [row_index $ty]
+    set best {}
+    for {set step 0} {$step < 60} {incr step} {
+      if {[llength $best] > 0 && [lindex $best 0] < $step * $row_height} {
+        break
+      }
+      foreach index [lsort -unique [list [expr {$home - $step}] [expr {$home + $step}]]] {
+        if {$index < 0 || $index >= $row_count} {
+          continue
+        }
+        set y [expr {$row_bottom + $index * $row_height}]
+        foreach run [free_runs $index] {
+          lassign $run left right x0 orient
+          if {$right - $left < $width} {
+            continue
+          }
+          set x [expr {$x0 + round(double($tx - $width / 2 - $x0) / $site_width) * $site_width}]
+          set x [expr {min(max($x, $left), $right - $width)}]
+          set x [expr {$x0 + (($x - $x0 + $site_width - 1) / $site_width) * $site_width}]
+          if {$x + $width > $right} {
+            continue
+          }
+          set cost [expr {abs($x + $width / 2 - $tx) + abs($y - $ty)}]
+          if {[llength $best] == 0 || $cost < [lindex $best 0]} {
+            set best [list $cost $index $x $y $orient]
+          }
+        }
+      }
+    }
+    if {[llength $best] == 0} {
+      error "eco1: no room for $name"
+    }
+    lassign $best cost index x y orient
 
-  # the fill cells under the new cell go, the rest of the run stays
+    # the fill cells under the new cell go, the rest of the run stays
+    set kept {}
+    foreach cell $row_cells($index) {
+      lassign $cell left right fill cell_name
+      if {$fill && $right > $x && $left < $x + $width} {
+        odb::dbInst_destroy [find_inst $cell_name]
+        lappend fill_removed $cell_name
+      } else {
+        lappend kept $cell
+      }
+    }
+    lappend kept [list $x [expr {$x + $width}] 0 $name]
+    set row_cells($index) $kept
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set fill_removed {}
+place_cells $added
+
+# 3b. sizing of the new cells on placed wires, the old cells and nets held
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
+set added_names [dict create]
+foreach inst $added {
+  dict set added_names [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $added_names [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[lsearch -exact $eco_new_nets [$net getName]] < 0} {
+    $net setDoNotTouch 1
+  }
+}
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+note "worst setup before sizing: [lindex [with_output_to_variable text {report_worst_slack -max -digits 3}; set text] end]"
+repair_timing -setup -setup_margin $eco1_setup_margin
+estimate_parasitics -placement
+note "worst setup after sizing: [lindex [with_output_to_variable text {report_worst_slack -max -digits 3}; set text] end]"
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# sized and inserted cells placed again, in the same way
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $added_names $name] || ![dict exists $names_before $name]} {
+    lappend resized $inst
+  }
+}
+foreach index [array names row_cells] {
   set kept {}
   foreach cell $row_cells($index) {
-    lassign $cell left right fill cell_name
-    if {$fill && $right > $x && $left < $x + $width} {
-      odb::dbInst_destroy [find_inst $cell_name]
-      lappend fill_removed $cell_name
-    } else {
+    set cell_name [lindex $cell 3]
+    if {![dict exists $added_names $cell_name]} {
       lappend kept $cell
     }
   }
-  lappend kept [list $x [expr {$x + $width}] 0 $name]
   set row_cells($index) $kept
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
 }
+foreach inst $resized {
+  $inst setPlacementStatus NONE
+}
+place_cells $resized
+set added $resized
+note "new cells after sizing: [llength $added]"
 note "fill cells removed under new cells: [llength $fill_removed]"
 
 # legal as placed: the placer sees every other cell fixed and moves nothing
