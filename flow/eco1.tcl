@@ -285,9 +285,14 @@ set added_names [dict create]
 foreach inst $added {
   dict set added_names [$inst getName] 1
 }
+set held [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $added_names [$inst getName]]} {
     $inst setDoNotTouch 1
+    if {[$inst isPlaced] && ![$inst isFixed]} {
+      dict set held [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
   }
 }
 foreach net [$block getNets] {
@@ -303,6 +308,9 @@ estimate_parasitics -placement
 note "worst setup after sizing: [lindex [with_output_to_variable text {report_worst_slack -max -digits 3}; set text] end]"
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
+}
+dict for {name status} $held {
+  [$block findInst $name] setPlacementStatus $status
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0
@@ -339,7 +347,7 @@ set statuses [dict create]
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] < 0 && [$inst isPlaced] && ![$inst isFixed]} {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus FIRM
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
