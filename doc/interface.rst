@@ -150,21 +150,34 @@ ts_in_err is read with the sync byte; a packet with the flag set is
 discarded and counted, and for the video PID the access unit in progress
 ends there.
 
-Arrival rule. The input cannot be stalled. The backlog limit that keeps the
-input FIFO from filling is derived for a paced stream in bursts:
-packets of the video PID must start at least 75.2 us apart (9,024 core
-cycles at 120 MHz, a 20 Mbit/s stream of 188-byte packets), and each must
-arrive whole within 10 us of its sync byte (1,200 core cycles; the 188
-bytes take 7 us at 27 MHz). Packets of other PIDs may come in between at any rate, since
-they do not enter the input FIFO. Under this rule a slice that could take
-longer to re-encode than the FIFO can absorb is passed byte for byte
-instead (specification, Backlog pass-through) and counted in
-SLICES_PASSED. Video packets outside the rule can fill the FIFO while a
-long run of P_Skip is re-tested: for example a burst of 20 packets at
-27 MHz (560 words against 512), or one packet spread over its 75.2 us
-followed by bursts, which lets one packet more into a slice than the limit
-allows for. The lost records are then counted in OVERFLOWS and the damaged
-access unit is ended.
+Arrival rule. The input cannot be stalled. The backlog limit that keeps
+the input FIFO from filling (specification, Backlog pass-through) is
+derived for the specified stream, 20 Mbit/s of H.264 at 185 bits a
+macroblock, whose video packets come one every 8,820 core cycles (73.5 us
+at 120 MHz) with their PES and TS overhead. The rule is a count. In any T
+consecutive core cycles, for T up to 180,000 (1.5 ms), at most
+n + floor(T / 8,820) packets of the video PID may start. Video packets
+that start at least 73.5 us apart give n = 1, and video packets sent back
+to back give n = 2 or more. The source is in bursts when each video packet
+arrives whole within 10 us of its sync byte (1,200 core cycles, and the
+188 bytes take 7 us at 27 MHz). Any other byte timing up to 27 MHz is
+allowed as well. Packets of other PIDs may come in between at any rate,
+since they do not enter the input FIFO.
+
+The input meets the rule when backlog_margin (CONTROL[13:12]) is at least
+n - 1 for a source in bursts and at least n for any other, so a setting
+covers n up to 4 in bursts and up to 3 otherwise. Within the rule a slice
+that could take longer to re-encode than the FIFO can absorb is passed
+byte for byte instead and counted in SLICES_PASSED. The specification
+gives where this limit is proven and where it rests on the densest
+re-coding found, and the cost of each setting. Release 1.0 has setting 0
+only, and its documents asked for video packets 75.2 us apart, which the
+specified stream does not keep. Video packets outside the rule can fill
+the FIFO while a long run of P_Skip is re-tested, for example a burst of
+20 packets at 27 MHz (560 words against 512), or, at setting 0, one packet
+spread over its interval followed by bursts, which lets one packet more
+into a slice than the limit allows for. The lost records are then counted
+in OVERFLOWS and the damaged access unit is ended.
 
 Transport stream output
 -----------------------
@@ -272,6 +285,10 @@ Registers are 32 bits wide. Bits not listed read 0.
      - [0] video_enable: rebuild the video PID (0 passes it unchanged).
        [1] skip_enable: convert coded macroblocks to P_Skip. [8] core soft
        reset, held while 1. [9] ts_in soft reset, held while 1.
+       [13:12] backlog_margin: video packets added to the backlog test
+       for the timing of the source, 0 to 3 (Arrival rule). It is read at
+       each slice start, so a write acts from the next slice. Release 1.0
+       reads 0 here and behaves as setting 0.
    * - 0x02
      - VIDEO_PID
      - RW

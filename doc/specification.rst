@@ -188,31 +188,56 @@ re-encode than u_es_in can absorb is passed byte for byte instead, like a
 B slice. The parser makes the test once, when it starts a slice that it
 would otherwise re-encode. The slice is passed when
 
-   W + 28 x (floor(R / 256) + 2) > 512
+   W + 28 x (floor(R / 256) + 2 + m) > 512
 
 where W is the number of words held in u_es_in (committed write position
-less release position, taken one cycle earlier) and R is PicSizeInMbs less
-first_mb_in_slice, the most macroblocks the slice can hold. Every such
-slice counts in SLICES_PASSED. The limit on W is 456 words for a picture of
-fewer than 256 macroblocks and 64 words (about 450 bytes) for the first
-slice of a 1280x720 picture. A slice with R of 4,352 or more is always
-passed, so a 1280x1088 picture coded as one slice, or any of its slices
-that starts before macroblock 1,089, is never re-encoded, and a 1280x864
-picture coded as one slice is re-encoded only with 8 words or less held.
-A 1280x720 picture coded as one slice is passed whole when more than 64
-words are held at its slice header, which the tail of a previous picture
-with many skipped macroblocks can leave.
+less release position, taken one cycle earlier), R is PicSizeInMbs less
+first_mb_in_slice, the most macroblocks the slice can hold, and m is the
+backlog margin in CONTROL[13:12]. The test is evaluated in every cycle and
+taken when the slice starts, so a new margin acts from the next slice
+start. Setting 0, the reset value, gives the test of release 1.0. Every
+slice passed by the test counts in SLICES_PASSED.
 
-The derivation assumes the input paced at 20 Mbit/s or less, in bursts:
-packets of the video PID start at least 9,024 core cycles (75.2 us) apart,
-and each arrives whole within 1,200 cycles (10 us; 188 bytes at 27 MHz
-take 7 us) of its sync byte. Packets of other PIDs do not enter u_es_in. The interface
-document states this arrival rule for the TS input. A source that bursts
-video packets closer together, or that spreads a packet over its 75.2 us
-and then bursts the next ones, can overflow u_es_in in spite of the
-limit, and the overflow is then counted and handled as before.
+The limit on W is 512 - 28 x (floor(R / 256) + 2 + m) words. For a
+picture of fewer than 256 macroblocks it is 456 words at setting 0, and
+each step of the margin takes 28 words off. For the first slice of a
+1280x720 picture it is 64 words (about 450 bytes) at setting 0, 36 at
+setting 1 and 8 at setting 2, and at setting 3 that slice is always
+passed. A slice with R of 256 x (17 - m) or more is passed whatever W is,
+which is 4,352, 4,096, 3,840 and 3,584 macroblocks at settings 0 to 3. At
+setting 0 a 1280x1088 picture coded as one slice, or any of its slices
+that starts before macroblock 1,089, is therefore never re-encoded, and a
+1280x864 picture coded as one slice is re-encoded only with 8 words or
+less held. A 1280x720 picture coded as one slice is passed whole when more
+words than its limit are held at its slice header, which the tail of a
+previous picture with many skipped macroblocks can leave (see the cost of
+each setting below).
 
-The limit is derived from these figures. Cycles are core cycles measured on
+The limit is derived for the specified stream, the workload's 185 bits a
+macroblock at 1280x720 and 30 pictures a second. That is
+3,600 x 185 / 8 = 83,250 bytes of elementary stream a picture
+(19.98 Mbit/s), whose 184-byte payloads alone would come one every 8,841
+core cycles. Each picture also brings a PES header (19 bytes with PTS and
+DTS), at most one adaptation field with a PCR (8 bytes) and, on average,
+half a packet of stuffing at its end. This gives
+(83,250 + 19 + 8) / 184 + 0.5 = 453.1 video packets a picture and 13,593
+a second, one every 120 MHz / 13,593 = 8,828 core cycles. The derivation
+takes P = 8,820 cycles (73.5 us). Release 1.0 took one 188-byte packet
+every 9,024 cycles (75.2 us, 20 Mbit/s of transport stream), which the
+specified stream does not keep.
+
+The arrival rule is a count. In any T consecutive core cycles at most
+n + floor(T / P) video packets may start, where n is a property of the
+source. A source whose video packets start at least P apart has n = 1,
+and one that can send video packets back to back has n = 2 or more. The
+count is needed for T up to 180,000 cycles (1.5 ms), which covers the
+longest slice counted below. A source is in bursts when each video packet arrives whole
+within 1,200 cycles (10 us) of its sync byte (188 bytes take 7 us at
+27 MHz). Any other byte timing up to 27 MHz is allowed as well, but then a
+packet may stay open for any time. Packets of other PIDs do not enter
+u_es_in. The interface document states this rule for the TS input.
+
+The derivation uses the figures below. Cycles are core cycles measured on
 the RTL, per macroblock from one commit of its output vectors to the next,
 with the probe in ``tests/measure`` (record ``runs/recoded_skips.rst``).
 
@@ -224,9 +249,9 @@ with the probe in ``tests/measure`` (record ``runs/recoded_skips.rst``).
      - Value
      - Basis
    * - Input rate
-     - 20 Mbit/s
-     - one 188-byte packet every 9,024 core cycles, 48 cycles a byte,
-       6 a bit
+     - 20 Mbit/s of H.264
+     - one video packet every 8,820 core cycles, 48 cycles a payload
+       byte, 6 a bit
    * - u_es_in
      - 512 words
      - up to 7 bytes of one tag a word
@@ -268,26 +293,36 @@ with the probe in ``tests/measure`` (record ``runs/recoded_skips.rst``).
      - 1.4 measured (1,483 bytes in 2,075 cycles); the output pins, at
        4 cycles a byte, bound it once u_out_buf is full
 
-Words enter u_es_in beyond W only from the packet that is open when the
-slice starts, whose sync byte came less than 1,200 cycles before, and from
-packets whose sync byte falls within the slice. A slice of T cycles
-therefore lets in at most 1 + floor((T + 1,200) / 9,024) packets, of at most
-28 words each. The term allows floor(R / 256) + 2 packets, so the FIFO
-cannot overflow while a slice of R macroblocks ends within
+Words enter u_es_in beyond W only from packets that are open when the
+slice starts and from packets that start during it, at most 28 words
+each. In bursts an open packet started less than 1,200 cycles before the
+slice, so a slice of T cycles lets in at most n + floor((T + 1,200) / P)
+packets. With any byte timing at most one packet is open, since the input
+carries one packet at a time, and at most n + floor(T / P) start within
+the slice, which makes 1 + n + floor(T / P). The term allows
+floor(R / 256) + 2 + m packets, so the FIFO cannot overflow while a slice
+of R macroblocks ends within
 
-   T_max = 9,024 x (floor(R / 256) + 1) + 7,824
+   T_max = P x (floor(R / 256) + 3 + m - n) - 1,200 (bursts)
 
-cycles. Words that the slice itself frees are not counted. A slice of
-P_Skip only takes 30 x R + 98 cycles, far inside. For the 1280x720 case of
-twenty one-packet all-skip pictures, each picture takes 108,000 cycles to
-re-test while a new one arrives every 9,024 cycles, so the second picture
-already starts over the limit.
+   T_max = P x (floor(R / 256) + 2 + m - n) (any byte timing)
+
+cycles. A source therefore needs setting n - 1 in bursts and setting n
+with any other byte timing. At that setting T_max is
+P x (floor(R / 256) + 2), less 1,200 cycles in bursts, and each further
+step adds P. With n = 1 in bursts, setting 0 and P = 9,024 this is the
+9,024 x (floor(R / 256) + 1) + 7,824 of release 1.0. Words that the slice
+itself frees are not counted. A slice of P_Skip only takes 30 x R + 98
+cycles, far inside. For the 1280x720 case of twenty one-packet all-skip
+pictures, each picture takes 108,000 cycles to re-test while a new one
+arrives every 8,820 cycles, so the second picture already starts over the
+limit.
 
 Coded macroblocks bring input bits, which the parser frees from u_es_in,
 one word for each 56 bits. Every coded macroblock measured takes less than
 3 cycles more than a kept P_Skip for each of its input bits (P_L0_16x16
 13 for 5, P_8x8 43 for 16, the workload's 183 for 185), while the input
-brings one word every 322 cycles, so coded macroblocks free more words
+brings one word every 315 cycles, so coded macroblocks free more words
 than the packets that their extra cycles let in. This holds over packet
 intervals; where their extra cycles alone carry a slice past T_max, a
 packet comes in whole before the words are freed, so the bounds below
@@ -345,7 +380,8 @@ follows from the prediction rules:
   then re-code less. That half is the largest share of any slice is not
   proven.
 
-The bounds follow, for pictures 1280 samples wide:
+The bounds follow, for pictures 1280 samples wide and the source at the
+setting that it needs:
 
 .. list-table::
    :header-rows: 1
@@ -356,18 +392,154 @@ The bounds follow, for pictures 1280 samples wide:
    * - Densest found: recoded_long, 130,683 cycles for the 3,599
        macroblocks after its first (36.3 a macroblock); recoded_skips
        35.9
-     - At 36.3 cycles a macroblock a slice ends within 36.3 x R + 111,
-       under T_max for every R up to 4,351, by 3,100 cycles or more.
+     - At 36.3 cycles a macroblock a slice ends within 36.3 x R + 111.
+       This is under T_max for every R that the setting re-encodes,
+       except in bursts at R = 4,095 (settings 0 and 1) and at R = 4,338
+       to 4,351 (setting 0), where it is over by up to 492 cycles.
        recoded_skips re-encoded at W = 64 ends by 129,500, inside even
-       9,024 x 15 = 135,360.
+       8,820 x 15 = 132,300.
    * - Any re-code mix, by the count: the first 80 macroblocks at 43,
        each row started by a macroblock of at most 73 cycles, re-coded
        skips as the count allows at 43 and one a run at 51, the rest at
        30
-     - Under T_max for every R below 1,791, and for R = 3,600 (a whole
-       picture): 142,270 against 143,184. From 1,791 on the count exceeds
-       T_max for R just below a multiple of 256, and the limit rests on
-       the mixes found.
+     - Under T_max for every R below 1,525 in bursts and below 1,780
+       with any byte timing, and in the bands of the table below. A
+       whole 1280x720 picture (R = 3,600) takes 142,270 cycles against
+       139,920 in bursts and 141,120 with any byte timing. Elsewhere the
+       count exceeds T_max and the limit rests on the mixes found.
+   * - Either, at one setting above the need of the source
+     - T_max grows by 8,820 cycles. The count holds for every R below
+       3,316 in bursts and below 3,571 with any byte timing, in the bands
+       below and at R = 3,600 (against 148,740 and 149,940). The densest
+       mix found is inside T_max for every R.
+
+.. list-table:: Values of R where the count bound proves the limit
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Source and setting
+     - R proven by the count (the rest below the first R that the
+       setting always passes rests on the mixes found, apart from the
+       values named above)
+   * - Bursts, at need
+     - 1 to 1,524, 1,536 to 1,749, 1,792 to 1,973, 2,048 to 2,196,
+       2,304 to 2,420, 2,560 to 2,643, 2,816 to 2,869, 3,072 to 3,092
+   * - Any byte timing, at need
+     - 1 to 1,779, 1,792 to 2,003, 2,048 to 2,227, 2,304 to 2,451,
+       2,560 to 2,674, 2,816 to 2,898, 3,072 to 3,122, 3,328 to 3,346
+   * - Bursts, one setting above need
+     - 1 to 3,315, 3,328 to 3,539, 3,584 to 3,762, 3,840 to 3,987,
+       4,096 to 4,211
+   * - Any byte timing, one setting above need
+     - 1 to 3,570, 3,584 to 3,793, 3,840 to 4,017, 4,096 to 4,241
+
+Release 1.0 is setting 0 and was derived at 9,024 cycles. At the
+specified stream's 8,820 cycles, with video packets in bursts, the count
+proves its limit only for R below 1,525 and in the bands up to 3,092. For
+the first slice of every 1280x720 picture (R = 3,600) and for every
+other slice from R = 3,093 on, the limit of release 1.0 rests on the
+mixes found, whose share of one half is not proven (design review, row
+C10). At R = 4,095 and 4,338 to 4,351 even the densest mix found can end
+after T_max, so there the limit of release 1.0 is neither proven nor
+supported by search. A source with spread or adjacent video packets is
+outside the derivation at setting 0.
+
+The setting that a source needs follows from its byte timing and its n.
+
+.. list-table:: Settings by source
+   :header-rows: 1
+   :widths: 64 12 24
+
+   * - Source of the video packets
+     - n
+     - Setting
+   * - At least 73.5 us apart, each sent whole at up to 27 MHz (bursts)
+     - 1
+     - 0
+   * - At least 73.5 us apart on a continuous byte clock, such as a
+       multiplex whose video packets are never adjacent
+     - 1
+     - 1
+   * - Adjacent on a continuous byte clock: 24 Mbit/s at 3 MHz with video
+       in five slots of six, or a single-program stream at its own rate
+       with one other packet in every 86
+     - 2
+     - 2
+   * - Bunched more tightly: n = 3 on a continuous byte clock, or n = 4
+       in bursts
+     - 3 or 4
+     - 3
+   * - Seven sent at once at 27 MHz, as from a network datagram
+     - 7
+     - outside the rule
+
+A higher setting passes more slices. A slice is always passed from
+R = 256 x (17 - m), and a one-slice picture of that many macroblocks or
+more is never re-encoded. A one-slice 1280x720 P picture that ends with
+a run of N P_Skip keeps the parser for 30 x N cycles while the next
+picture arrives, and the next picture is passed when its slice header
+finds more words held than the limit. In the model behind the last
+column of the table below each picture starts a packet of its own, and the bytes behind its
+slice header in that packet make about 20 words (184 bytes less a 19-byte
+PES header, a 6-byte access unit delimiter, a 12-byte picture timing SEI
+and a 10-byte slice header with its start code, 137 bytes). Each later
+packet adds 184 / 7 = 26.3 words. With video packets 8,820 cycles apart,
+each whole within 1,200, the j-th packet after the header's has landed
+when 30 x N reaches (j + 1) x 8,820 + 1,200. Setting 0 needs two such
+packets (20 + 2 x 26.3 > 64), so N = 922, and setting 1 needs one
+(20 + 26.3 > 36), so N = 628. Where the next slice header shares the
+last packet of the tail (several pictures in one PES packet), or video
+packets can come back to back, one interval less is needed, 628 and 334
+P_Skip. A 2.35:1 picture letterboxed in 1280x720 ends with five rows of
+P_Skip (400, 12,000 cycles). That tail passes the next picture at
+setting 1 only in that case, and at settings 2 and 3 the next picture is
+passed after any tail. A passed picture is not re-tested and leaves the
+FIFO at about 1.4 cycles a byte, so the picture after it starts with few
+words held and at most every second picture is passed in this way.
+
+.. list-table:: Backlog margin settings
+   :header-rows: 1
+   :widths: 9 17 16 22 18 18
+
+   * - Setting
+     - Needed by
+     - Limit on W at R below 256 and at R = 3,600
+     - Slices always passed
+     - Limit proven, and resting on the mixes found
+     - Static tail that passes the next 1280x720 picture
+   * - 0
+     - bursts with n = 1
+     - 456 and 64 words
+     - R of 4,352 or more, so one-slice 1280x960 and larger pictures
+     - Proven below 1,525 and in bands to 3,092. The rest up to 4,351
+       rests on the mixes found, except 4,095 and 4,338 to 4,351.
+     - 922 P_Skip (628)
+   * - 1
+     - n = 1 with any byte timing, n = 2 in bursts
+     - 428 and 36 words
+     - R of 4,096 or more, adding 1280x832 and 1280x864
+     - Proven below 1,780 and in bands to 3,346 (1,525 and 3,092 in
+       bursts). The rest up to 4,095 rests on the mixes found, except
+       4,095 in bursts.
+     - 628 P_Skip (334)
+   * - 2
+     - n = 2 with any byte timing, n = 3 in bursts
+     - 400 and 8 words
+     - R of 3,840 or more, adding 1280x768 and 1280x800
+     - As setting 1, with the mixes found up to 3,839.
+     - any, since the header's own packet leaves about 20 words
+   * - 3
+     - n = 3 with any byte timing, n = 4 in bursts
+     - 372 words, and the slice at 3,600 is passed
+     - R of 3,584 or more, adding 1280x720
+     - As setting 1, with the mixes found up to 3,583.
+     - none, the picture is never re-encoded
+
+In the last column the figure in parentheses is for a header that shares
+the tail's packet. The figures of the settings come from
+``scripts/backlog_margins.py``, which first repeats the figures of
+release 1.0 at 9,024 cycles (142,270 against 143,184 at R = 3,600, the
+count failing first at R = 1,791) as a check of its method.
 
 A passed slice makes no macroblock units. Neither side of the predictor
 and neither count row (u_mv_in, u_mv_out, u_nnz_in, u_nnz_out) is written
@@ -640,6 +812,83 @@ input and strobes each output once a group period, on the timing of the
 group whose flop the port meets, with 25% of the 40 ns period for itself.
 The shift constraints time the ports so. In capture the tester's share is
 25% of the 40 ns capture period.
+
+Testbench
+~~~~~~~~~
+
+The chip testbench (``tb/``) works at the pins alone. A TS source, an SPI
+host and a monitor of the TS output drive and read the chip, and the output
+is compared with the reference model's cases. The design file lists twelve
+runs, each a test with a seed. Every run lowers rst_n for 200 ns before it
+starts and again before each case that it plays. Release 1.1 runs the same
+twelve with ``+release=1.1`` added, which turns on the checks and cases
+of that release.
+
+Three runs check the resets themselves. The other nine use rst_n only to
+start each case, and judge nothing but the case's output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Resets checked
+   * - registers, seed 10
+     - Reset value of every register, the first write and the first read
+       after rst_n, SPI frames ignored while rst_n is low, the core soft
+       reset clearing the counters and IRQ_STATUS and keeping the
+       registers. CONTROL[13:12] (release 1.1) is kept by each soft reset
+       and cleared by rst_n.
+   * - resets, seed 11
+     - rst_n in mid-packet with the next sync byte on ts_in_clk edge 1, 2
+       or 3 after its rise, the first rise of ts_out_clk on core_clk edge
+       3, the release of the ts_in soft reset against ts_in_clk, the core,
+       ts_in and both soft resets at eight input FIFO positions in
+       traffic, and capture and shift entered under rst_n, with the shift
+       sequencer's return to group 0.
+   * - corrupt, seed 12
+     - A core soft reset after a corrupted stream, with the clean stream
+       then checked in full.
+
+The runs are repeated at three levels, and only the gate level starts from
+random state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Level and check
+     - Start state
+   * - RTL: bench, coverage
+     - All flops and memories 0.
+   * - RTL: mutants
+     - All ones where the run passes so, otherwise 0.
+   * - Synthesized netlist: gate-level simulation
+     - Three random starts and all ones, for every run. Memories and the
+       testbench's own uninitialized variables are filled as well.
+   * - Final netlist: gate-level simulation
+     - As for the synthesized netlist. The scan chains are stitched here,
+       so the resets run flushes them and leaves out its functional shift
+       checks (shift traffic and the sequencer), which run at RTL and on
+       the synthesized netlist.
+
+A random start at RTL needs ``+power_up_clear``. With it the testbench
+raises test_mode, lowers rst_n and lowers test_mode again before the clocks
+start, so that every flop with an asynchronous reset is cleared through the
+test bypass. The simulator clears such a flop only on an edge of its reset
+or of its clock, whereas silicon clears it by level. Without the clear, a
+flop whose reset is low from time zero and whose clock does not run keeps
+its random value past the first rst_n. The SPI shift logic is one such
+case: its reset (rst_n low or spi_cs_n high) is low from time zero while
+spi_sck is still, and the first SPI frame then fails. ``make
+resets_random`` runs registers and resets from eight random starts and
+from all ones, each with the clear. The gate-level runs do not use it.
+
+Two checks are shown failing on a broken input. ``make workload_bad``
+holds the workload's row behind an all-skip picture, which the workload run
+must reject on SLICES_PASSED. ``make sequencer_bad`` patches a copy of the
+RTL so that the shift sequencer keeps its phase while scan_en is 0, which
+the resets run must reject on the sequencer check.
 
 Targets
 -------
