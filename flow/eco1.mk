@@ -100,3 +100,12 @@ ECO1_CHECK_VARIABLES = ROUTED_CHECK_DEF=$(ECO1_DEF) CHECK_DEF=$(ECO1_DEF) CHECK_
     OWN_CHECKS_DIR=$(ECO1_DIR)/own_checks
 eco1-own-checks: $(ECO1_DEF) $(ECO1_NETLIST) $(ECO1_GDS)
 	$(MAKE) own-checks $(ECO1_CHECK_VARIABLES)
+
+# pictures of the ECO layout with the new cells marked, the die and the
+# changed region
+eco1-picture: doc/layout_eco1.png
+doc/layout_eco1.png: $(ECO1_DEF) scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --start-def build/eco/toulon_chip.def --report $(ECO1_LAYOUT)/eco1.rpt \
+	    $(addprefix --lef ,$(GDS_LEFS)) --out $@
+	python3 scripts/eco_picture.py --def $< --start-def build/eco/toulon_chip.def --report $(ECO1_LAYOUT)/eco1.rpt \
+	    $(addprefix --lef ,$(GDS_LEFS)) --area 770,680,1270,1220 --size 1000 --out doc/layout_eco1_region.png
