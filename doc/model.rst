@@ -45,8 +45,10 @@ the reset value for every register not written. ``schedule`` lists changes
 of ``video_pid`` or ``video_enable`` as ``(packet number, {field: value})``.
 A change takes effect ahead of that input packet, counted from 0 over
 every packet that began with a good sync byte. ``Config.backlog_passes``
-lists the slices that the chip passed under backlog (see "Limits of the
-model"). The result has these fields:
+lists the slices that the chip passed under backlog, and
+``Config.overflow_packets`` the input packets whose records found u_es_in
+full, numbered as for ``schedule`` (see "Limits of the model"). The result
+has these fields:
 
 =====================  ==========================================================
 field                  contents
@@ -124,7 +126,7 @@ No.    name in the model      counts
                               adaptation_field_length (video PID)
 0x1A   parse_errors           syntax errors in parameter sets, slice headers and slice data,
                               and breaks that reach the parser while it is not discarding
-0x1B   overflows              always 0 in the model
+0x1B   overflows              packets of ``overflow_packets``
 0x1C   backlog_slices         slices passed under backlog, those of ``backlog_passes``
 =====  =====================  ==================================================================
 
@@ -402,9 +404,15 @@ Packetizer
 Limits of the model
 -------------------
 
-The model assumes that the input FIFO and the output buffer never
-overflow, because an overflow depends on time. The overflow counter stays
-0 and no break is made for a full FIFO.
+The model assumes that the output buffer never overflows, and that the
+input FIFO overflows only where the case says so, because an overflow
+depends on time. A case lists the lost packets in ``meta.txt``
+(``overflow_packets``). Such a packet is taken by ts_demux as usual, so its
+continuity counter and VIDEO_PACKETS_IN count, but its records are written
+and taken back (a tag 3 record with data 0), a break and a tag 3 record
+with data 1 follow, and OVERFLOWS counts it. This is what u_es_in does
+when the next packet does not arrive before a word is free again, and a
+case must leave that much time.
 
 Whether the chip passes a slice under backlog depends on time too, so the
 model takes the passed slices as an input. A case gives them in
@@ -455,57 +463,89 @@ out_video.hex     expected video packets: bit 8 sync, bits 7:0 data
 out_pass.hex      expected passed packets, with bit 9 set where only the high
                   nibble is compared
 status.hex        registers after the stream, in the format of regs.hex
-meta.txt          purpose of the case and its contents, and the slices passed
-                  under backlog
+meta.txt          purpose of the case and its contents, the slices passed
+                  under backlog and the packets lost to a full input FIFO
+arrival.hex       only in cases that depend on arrival: the bench's mode, its
+                  first packet, interval (ns) and burst, a time (ns) and value
+                  for a backlog_margin write, and pairs of packet number and
+                  hold time (ns after the first beat), closed by FFFFFFFF
 ================  ==========================================================
 
-=================  ==========================================================================
-case               purpose
-=================  ==========================================================================
-workload           one macroblock row of a 1280x720 P picture at about 185 bits per
-                   macroblock, for the throughput figure
-skip_r1            an input P_Skip after a converted macroblock, re-coded because its
-                   output predictor moved
-skip_ref           P_L0_16x16 with refIdx 1 and 2 near the skip predictor stay coded
-residual_drop      inter residual dropped above RESIDUAL_LEVEL, skip conversion disabled
-picture_drop       non-reference pictures with PES header, AUD and SEI dropped whole
-bframes            IBBP stream, B slices passed, non-reference B pictures dropped
-pcr                PCR in video adaptation fields and in an adaptation-only packet
-passthrough        video processing disabled, every packet unchanged
-long_headers       idr_pic_id 65535, offset_for_non_ref_pic -2^31, 16-bit frame_num,
-                   level_prefix 15 to 17
-errors             ts_in_err, continuity gap, duplicate, sync error, short packet, corrupted
-                   slice
-big_sei            a 5,000-byte SEI ahead of a non-reference slice, forwarded after the
-                   read-ahead limit
-split_pes          one picture in two PES packets, the second header inside the access unit
-pps_drop           non-reference units that carry a new PPS, or an SPS with its extension,
-                   are forwarded over PICTURE_LEVEL; a reference picture uses the new PPS
-pes_stuffing       PES headers of 43 to 51 bytes that continue in a packet with an
-                   adaptation field
-scaling_lists      a High-profile SPS with scaling lists, sent again with other lists
-full_blocks        luma blocks at nC 0 and 1 with TotalCoeff 15 and 16 and three
-                   trailing ones
-slice_headers      P slice headers with ref_pic_list_modification and adaptive marking,
-                   dropped pictures with pred_weight_table, and ten slice header errors
-slice_data_errors  one slice data error in each picture, from mb_type to
-                   intra_chroma_pred_mode
-dense_blocks       coefficient blocks of every TotalCoeff and TrailingOnes at every nC
-                   range, long runs of zeros and chroma DC blocks of every coeff_token
-static_burst       twenty one-packet all-skip 1280x720 pictures and a 4.5 kB picture,
-                   played at 20 Mbit/s; the output is the same whichever slices the
-                   chip passes
-slice_backlog      a 1280x720 picture of three slices whose second slice starts behind a
-                   backlog and is passed, between two re-encoded slices
-recoded_skips      a 1280x720 slice in which every row below two set-up rows re-codes
-                   38 of its 79 input P_Skip (SKIP_DISTANCE 4)
-recoded_long       the same share at SKIP_DISTANCE 31, with mvd codes of 11 bits in
-                   both components
-recoded_far        input P_Skip re-coded through the zero rule of the skip predictor,
-                   with mvd from (-15,-15) to (-8000,-2000)
-recoded_starts     the layout of recoded_skips with I_16x16, P_L0_16x8 and P_8x8 at the
-                   row starts
-=================  ==========================================================================
+==================  ==========================================================================
+case                purpose
+==================  ==========================================================================
+workload            one macroblock row of a 1280x720 P picture at about 185 bits per
+                    macroblock, for the throughput figure
+skip_r1             an input P_Skip after a converted macroblock, re-coded because its
+                    output predictor moved
+skip_ref            P_L0_16x16 with refIdx 1 and 2 near the skip predictor stay coded
+residual_drop       inter residual dropped above RESIDUAL_LEVEL, skip conversion disabled
+picture_drop        non-reference pictures with PES header, AUD and SEI dropped whole
+bframes             IBBP stream, B slices passed, non-reference B pictures dropped
+pcr                 PCR in video adaptation fields and in an adaptation-only packet
+passthrough         video processing disabled, every packet unchanged
+long_headers        idr_pic_id 65535, offset_for_non_ref_pic -2^31, 16-bit frame_num,
+                    level_prefix 15 to 17
+errors              ts_in_err, continuity gap, duplicate, sync error, short packet, corrupted
+                    slice
+big_sei             a 5,000-byte SEI ahead of a non-reference slice, forwarded after the
+                    read-ahead limit
+split_pes           one picture in two PES packets, the second header inside the access unit
+pps_drop            non-reference units that carry a new PPS, or an SPS with its extension,
+                    are forwarded over PICTURE_LEVEL; a reference picture uses the new PPS
+pes_stuffing        PES headers of 43 to 51 bytes that continue in a packet with an
+                    adaptation field
+scaling_lists       a High-profile SPS with scaling lists, sent again with other lists
+full_blocks         luma blocks at nC 0 and 1 with TotalCoeff 15 and 16 and three
+                    trailing ones
+slice_headers       P slice headers with ref_pic_list_modification and adaptive marking,
+                    dropped pictures with pred_weight_table, and ten slice header errors
+slice_data_errors   one slice data error in each picture, from mb_type to
+                    intra_chroma_pred_mode
+dense_blocks        coefficient blocks of every TotalCoeff and TrailingOnes at every nC
+                    range, long runs of zeros and chroma DC blocks of every coeff_token
+static_burst        twenty one-packet all-skip 1280x720 pictures and a 4.5 kB picture,
+                    played at 20 Mbit/s; the output is the same whichever slices the
+                    chip passes
+slice_backlog       a 1280x720 picture of three slices whose second slice starts behind a
+                    backlog and is passed, between two re-encoded slices
+recoded_skips       a 1280x720 slice in which every row below two set-up rows re-codes
+                    38 of its 79 input P_Skip (SKIP_DISTANCE 4)
+recoded_long        the same share at SKIP_DISTANCE 31, with mvd codes of 11 bits in
+                    both components
+recoded_far         input P_Skip re-coded through the zero rule of the skip predictor,
+                    with mvd from (-15,-15) to (-8000,-2000)
+recoded_starts      the layout of recoded_skips with I_16x16, P_L0_16x8 and P_8x8 at the
+                    row starts
+spread_overflow     a 17x15 slice of 55 P_Skip and 200 coded P_L0_16x16 started with 456
+                    words held, with one video packet spread over its interval and the
+                    next two in a burst; the second overflows u_es_in and access unit 2
+                    ends at the break
+spread_overflow_m1  the same input at backlog_margin 1, where the slice is passed
+control_write       two slices started with 443 words held, between the limits of
+                    backlog_margin 0 and 1; the margin is written to 1 during the first
+                    and only the second is passed
+multiplex           the slice of spread_overflow started with 398 words held, just inside
+                    the limit of backlog_margin 2, then a 3 MHz multiplex with video in
+                    five slots of six
+margin_limit        a 1280x720 slice from macroblock 17 (R = 3,583) in the layout of
+                    recoded_long, started with 64 words held, the limit of
+                    backlog_margin 1, under a byte clock of one packet every 8,820 cycles
+letterbox           three 2.35:1 pictures letterboxed in 1280x720, one slice each, video
+                    packets 73.5 us apart; the output is the same whichever slices are
+                    passed
+==================  ==========================================================================
+
+The bench plays a case's packets in bursts at 27 MHz unless its
+``arrival.hex`` says otherwise: one packet every given interval, one packet
+spread over its interval and the next ones in a burst, a continuous slow
+byte clock, or a continuous 3 MHz multiplex. The hold times follow from
+cycles measured on the RTL with the probe in ``tests/measure``, and
+``meta.txt`` gives the packets and the words held. The case writer
+computes the words held at a slice start from the record stream, packed
+as u_es_in packs it (up to seven bytes of one tag a word, and a word closed
+at each packet's end), from the word that holds the first zero of the
+slice's start code to the last committed packet.
 
 Self-test
 ---------

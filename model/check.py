@@ -445,7 +445,8 @@ class Video:
             elif nal_type in (1, 5):
                 self.parse_slice(BitReader(rbsp), nal_type, nal_ref_idc, body)
             elif nal_type == 12:
-                if rbsp.rstrip(b'\xff') not in (b'\x80',):
+                data = rbsp.rstrip(b'\x00')
+                if not data.endswith(b'\x80') or data[:-1].strip(b'\xff'):
                     raise BitstreamError('filler data is not 0xFF bytes')
         except BitstreamError as error:
             self.error('%s: NAL type %d: %s' % (where, nal_type, error))

@@ -38,7 +38,9 @@ class Builder:
         self.audio_pts = 0
         self.filler_mix = (2, 1)
         self.backlog_passes = ()
+        self.overflow_packets = ()
         self.timed_registers = ()
+        self.arrival = None
 
     def content(self, **options):
         return gen.Content(self.rng, **options)
@@ -105,12 +107,48 @@ class Builder:
         lines += self.values
         if self.backlog_passes:
             lines.append(('backlog_passes', ' '.join('%d' % item for item in self.backlog_passes)))
+        if self.overflow_packets:
+            lines.append(('overflow_packets',
+                          ' '.join('%d' % item for item in self.overflow_packets)))
         for note in self.notes:
             lines.append(('note', note))
         with open(os.path.join(directory, 'meta.txt'), 'w') as handle:
             for key, value in lines:
                 handle.write('%s=%s\n' % (key, value))
+        if self.arrival is not None:
+            self.arrival.write(os.path.join(directory, 'arrival.hex'))
         return beats
+
+
+ARRIVE_BURSTS, ARRIVE_SPREAD, ARRIVE_BYTE_CLOCK, ARRIVE_MULTIPLEX = range(4)
+VIDEO_INTERVAL_NS = 73500
+
+
+class Arrival:
+    """How the bench plays the case's packets: a mode from packet first on, with its interval
+    in ns and burst length, an optional write of backlog_margin at a time after the first beat,
+    and packets held until a time after the first beat."""
+
+    def __init__(self, mode, first=0, interval=VIDEO_INTERVAL_NS, burst=2, margin_write=None,
+                 holds=()):
+        self.mode = mode
+        self.first = first
+        self.interval = interval
+        self.burst = burst
+        self.margin_write = margin_write
+        self.holds = list(holds)
+
+    def write(self, path):
+        at, margin = self.margin_write or (0, 0)
+        values = [self.mode, self.first, self.interval, self.burst, at, margin]
+        for packet, time in self.holds:
+            values += [packet, time]
+        with open(path, 'w') as handle:
+            handle.write(HEADER + ', arrival plan: mode, first packet, interval in ns, burst, '
+                         'time in ns and value of a backlog_margin write, then packet and hold '
+                         'time in ns pairs\n')
+            for value in values:
+                handle.write('%08x\n' % value)
 
 
 def start(builder, psi=True):
@@ -1282,6 +1320,17 @@ def case_recoded_far():
     builder.registers[REG_RESIDUAL_LEVEL] = 0
     return builder
 
+def recoded_long_rows(width, height):
+    period = [((25, -22), (-2, -1)), ((25, -22), (-2, -1)), ((22, -21), (22, -21)),
+              ((-1, 1), (-1, 1)), ((-2, 7), (23, -24)), ((-2, 7), (23, -24)),
+              ((-1, 1), (-1, 1)), ((24, -17), (24, -17))]
+    mbs = [Mb('p16x8', refs=[0, 0], mvs=[period[(x - 1) % 8][1]] * 2) for x in range(width)]
+    mbs += [Mb('p16x16', refs=[0], mvs=[period[(x - 1) % 8][0]]) for x in range(width)]
+    for _ in range(2, height):
+        mbs += [Mb('p16x16', refs=[0], mvs=[(24, -17)])] + [Mb('skip')] * (width - 1)
+    return mbs
+
+
 def case_recoded_long():
     builder = Builder('recoded_long', 124, 'a 1280x720 P picture in one slice whose rows 2 to 44 '
                       'each re-code 38 of their 79 input P_Skip with mvd codes of 11 bits in both '
@@ -1295,14 +1344,7 @@ def case_recoded_long():
     sps = gen.Sps(sps_id=0, width_mbs=80, height_mbs=45, level_idc=31, crop=(0, 0, 0, 0))
     pps = gen.Pps(0, sps, pic_init_qp=26)
     start(builder)
-    period = [((25, -22), (-2, -1)), ((25, -22), (-2, -1)), ((22, -21), (22, -21)),
-              ((-1, 1), (-1, 1)), ((-2, 7), (23, -24)), ((-2, 7), (23, -24)),
-              ((-1, 1), (-1, 1)), ((24, -17), (24, -17))]
-    width, height = sps.width_mbs, sps.height_mbs
-    mbs = [Mb('p16x8', refs=[0, 0], mvs=[period[(x - 1) % 8][1]] * 2) for x in range(width)]
-    mbs += [Mb('p16x16', refs=[0], mvs=[period[(x - 1) % 8][0]]) for x in range(width)]
-    for _ in range(2, height):
-        mbs += [Mb('p16x16', refs=[0], mvs=[(24, -17)])] + [Mb('skip')] * (width - 1)
+    mbs = recoded_long_rows(sps.width_mbs, sps.height_mbs)
     spec = SliceSpec(pps, SLICE_P, 0, mbs, frame_num=1, poc_lsb=2)
     nals, _ = builder.picture(sps, [spec], aud=1, nals_before=[sps.nal(), pps.nal()])
     builder.send(nals, 90000, filler=False)
@@ -1340,6 +1382,371 @@ def case_recoded_starts():
     builder.registers[REG_RESIDUAL_LEVEL] = 0
     return builder
 
+# input FIFO occupancy, for the cases built around the backlog test
+
+def fifo_words(records):
+    """Word of u_es_in that every record lands in, and the committed position after each
+    video packet, packed as the FIFO writer packs them: up to 7 bytes of one tag a word, and
+    a packet's last word closed at its commit."""
+    words = []
+    commits = []
+    next_word = committed = 0
+    tag = count = None
+    for value in records:
+        kind, data = value >> 8, value & 0xFF
+        if kind in (0, 1):
+            if count is not None and (count == 7 or tag != kind):
+                next_word += 1
+                count = None
+            if count is None:
+                tag, count = kind, 1
+            else:
+                count += 1
+        elif kind == 2:
+            if count is not None:
+                next_word += 1
+            tag, count = kind, 7
+        else:
+            if data:
+                if count is not None:
+                    next_word += 1
+                committed = next_word
+                commits.append(committed)
+            else:
+                next_word = committed
+            count = None
+        words.append(next_word)
+    return words, commits
+
+
+def slice_words(records):
+    """(word of the start code's first zero, packets committed before its header's packet) for
+    every slice NAL unit. The parser releases u_es_in from that word on when it starts the
+    slice, so the words held are the committed position less it."""
+    words, commits = fifo_words(records)
+    found = []
+    zeros = 0
+    run_start = None
+    header_next = False
+    packets = 0
+    for index, value in enumerate(records):
+        kind, data = value >> 8, value & 0xFF
+        if kind == 3:
+            packets += data
+            continue
+        if kind != 0:
+            continue
+        if header_next and data & 0x1F in (1, 5):
+            found.append((words[run_start], packets))
+        header_next = False
+        if data == 0:
+            if zeros == 0:
+                run_start = index
+            zeros += 1
+        else:
+            header_next = data == 1 and zeros >= 2
+            zeros = 0
+    return found, commits
+
+
+def held_words(builder, slice_number, landed):
+    """Words held at the start of a slice (counted from 0 in stream order) when the first
+    landed video packets have been committed."""
+    from model import trt
+    config = trt.Config.from_registers(builder.registers)
+    result = trt.run(gen.beats(builder.mux.packets), config)
+    found, commits = slice_words(result.traces['es_rec'])
+    return commits[landed - 1] - found[slice_number][0]
+
+
+def video_numbers(builder):
+    return [number for number, packet in enumerate(builder.mux.packets)
+            if packet.pid() == gen.VIDEO_PID]
+
+
+def padding_sei(builder, size):
+    """A user-data SEI of about size bytes, to move the next slice within its packet."""
+    return gen.sei_nal([gen.user_data_sei(builder.rng, max(size, 16))]) if size else None
+
+
+def holding_picture(builder, sps, pps, frame_num, count=800):
+    """A partial P picture of count P_Skip, 30 cycles each in one TS packet, so that the parser
+    is held while the packets behind it arrive."""
+    spec = SliceSpec(pps, SLICE_P, 0, [Mb('skip')] * count, frame_num=frame_num,
+                     poc_lsb=2 * frame_num)
+    nals, _ = builder.picture(sps, [spec], aud=1, nals_before=[sps.nal(), pps.nal()])
+    builder.send(nals, 90000 + frame_num * FRAME_TICKS, filler=False)
+
+
+def cheap_mbs(size, skips):
+    """skips P_Skip, then coded P_L0_16x16 with mvd 0 and no residual (5 input bits each)."""
+    coded = Mb('p16x16', refs=[0], mvs=[Near(0, 0)])
+    return [Mb('skip')] * skips + [coded] * (size - skips)
+
+
+# the tested slices run from macroblock 3,345 of a 1280x720 picture (R = 255)
+LAST_SLICE = 3600 - 255
+
+# Picture 1 of these cases ends about SLICE_START ns after the first beat (226 us measured
+# with the probe). The spread packet is then committed about 30 us into the slice and its
+# burst lands 15 us later, the multiplex packet ahead is committed 15 us into it, and the
+# margin write falls 10 us into the first slice of control_write, whose held packets wait
+# until 15 us after the second has started.
+SLICE_START = 224000
+SPREAD_HOLD = SLICE_START - 40000
+MULTIPLEX_HOLD = SLICE_START - 45000
+MARGIN_WRITE = SLICE_START + 13000
+SECOND_SLICE = SLICE_START + 90000
+
+
+def backlog_start(builder):
+    sps = gen.Sps(sps_id=0, width_mbs=80, height_mbs=45, level_idc=31, crop=(0, 0, 0, 0))
+    pps = gen.Pps(0, sps, pic_init_qp=26)
+    start(builder)
+    holding_picture(builder, sps, pps, 1)
+    return sps, pps
+
+
+def case_spread_overflow(margin=0):
+    name = 'spread_overflow' if margin == 0 else 'spread_overflow_m%d' % margin
+    builder = Builder(name, 140, 'a 1280x720 slice of 55 P_Skip and 200 coded P_L0_16x16 of 5 '
+                      'bits from macroblock 3,345 (R = 255), started with 456 words held in '
+                      'u_es_in, while one video packet is spread over its interval and the next '
+                      'two come in a burst; backlog_margin %d' % margin)
+    builder.notes.append('the bench plays packets in bursts up to the spread one, holds it until '
+                         '%d us after the first beat, spreads it over 73.5 us and sends the next '
+                         'two in a burst; picture 1 (800 P_Skip of a partial picture) holds the '
+                         'parser while the 17 packets of picture 2 ahead of the spread one arrive'
+                         % (SPREAD_HOLD // 1000))
+    builder.notes.append('picture 2 is the tested slice and a filler NAL unit that runs to the '
+                         'end of the second packet after the spread one; the spread packet is '
+                         'committed during the slice, so the backlog test does not see it')
+    sps, pps = backlog_start(builder)
+    first = len(builder.mux.packets)
+    spec = SliceSpec(pps, SLICE_P, LAST_SLICE, cheap_mbs(255, 55), frame_num=2, poc_lsb=4)
+    nals = padded_access_unit(builder, [spec], 90000 + 2 * FRAME_TICKS, 20)
+    video = video_numbers(builder)
+    spread = [number for number in video if number >= first][17]
+    closing_picture(builder, sps, pps, 3, 90000 + 3 * FRAME_TICKS, poc=6, count=80)
+    builder.arrival = Arrival(ARRIVE_SPREAD, spread, holds=[(spread, SPREAD_HOLD)])
+    builder.values.append(('slice_bytes', len(nals[-1])))
+    builder.values.append(('spread_packet', spread))
+    builder.values.append(('words_held_at_slice_1', held_words(builder, 1, video.index(spread))))
+    builder.registers[REG_CONTROL] = 0x3 | margin << 12
+    builder.registers[REG_RATE_RATIO] = 256
+    builder.registers[REG_RESIDUAL_LEVEL] = 0xFFFFFF
+    builder.registers[REG_PICTURE_LEVEL] = 0xFFFFFF
+    if margin == 0:
+        builder.overflow_packets = (spread + 2,)
+        builder.notes.append('the second packet after the spread one finds u_es_in full; its '
+                             'records are lost, and the break that follows ends access unit 2')
+    else:
+        builder.backlog_passes = (1,)
+        builder.notes.append('the slice starts over the limit of backlog_margin %d and is passed'
+                             % margin)
+    return builder
+
+
+def padded_access_unit(builder, specs, pts, packets, sei=0, nals_before=()):
+    """An access unit of AUD, a padding SEI, its slices and a filler NAL unit that ends in its
+    packets-th TS packet, two bytes short of the packet's end."""
+    before = list(nals_before) + ([padding_sei(builder, sei)] if sei else [])
+    nals, _ = builder.picture(specs[0].pps.sps, specs, aud=1, nals_before=before)
+    room = packets * 184 - 2 - 19 - sum(len(nal) for nal in nals)
+    filler = room - (len(gen.filler_nal(16)) - 16)
+    if filler < 16:
+        raise ValueError('no room for the filler')
+    builder.send(nals + [gen.filler_nal(filler)], pts, pts - 1800, filler=False)
+    return nals
+
+
+def multiplex_from(builder, first, run=5):
+    """From packet first on, a null packet after every run video packets, so that video fills
+    five slots of six."""
+    packets = builder.mux.packets
+    out = packets[:first]
+    count = 0
+    for packet in packets[first:]:
+        out.append(packet)
+        if packet.pid() == gen.VIDEO_PID:
+            count += 1
+            if count % run == 0:
+                out.append(gen.Packet(bytes([0x47, 0x1F, 0xFF, 0x10]) + b'\xff' * 184,
+                                      label='null'))
+    builder.mux.packets = out
+
+
+def fitted_padding(builder_for, low, high, sizes):
+    """The case of the first padding SEI size that holds low to high words at the tested
+    slice."""
+    for size in sizes:
+        builder, held = builder_for(size)
+        if low <= held <= high:
+            return builder
+    raise ValueError('no padding gives %d to %d words' % (low, high))
+
+
+def case_control_write():
+    builder = Builder('control_write', 141, 'two 1280x720 slices from macroblock 3,345 (R = 255) '
+                      'that start with words held between the limits of backlog_margin 0 and 1; '
+                      'the margin is written to 1 during the first slice, which stays '
+                      're-encoded, and the second is passed')
+    sps, pps = backlog_start(builder)
+    first = len(builder.mux.packets)
+    coded = cheap_mbs(255, 0)
+    spec = SliceSpec(pps, SLICE_P, LAST_SLICE, coded, frame_num=2, poc_lsb=4)
+    padded_access_unit(builder, [spec], 90000 + 2 * FRAME_TICKS, 2, sei=70)
+    spec = SliceSpec(pps, SLICE_P, LAST_SLICE, coded, frame_num=3, poc_lsb=6)
+    padded_access_unit(builder, [spec], 90000 + 3 * FRAME_TICKS, 18, sei=80)
+    closing_picture(builder, sps, pps, 4, 90000 + 4 * FRAME_TICKS, poc=8, count=80)
+    video = video_numbers(builder)
+    landed = video.index(first) + 17
+    held = (held_words(builder, 1, landed), held_words(builder, 2, landed + 2))
+    if not all(428 < value <= 456 for value in held):
+        raise ValueError('words held at the slices: %d and %d' % held)
+    builder.arrival = Arrival(ARRIVE_BURSTS, interval=0, margin_write=(MARGIN_WRITE, 1),
+                              holds=[(video[landed], MARGIN_WRITE + 5000),
+                                     (video[landed + 2], SECOND_SLICE)])
+    builder.values.append(('last_packet_ahead', video[landed - 1]))
+    builder.values.append(('packets_during_slice_1', '%d %d' % (video[landed], video[landed + 1])))
+    builder.values.append(('words_held_at_slices_1_2', '%d %d' % held))
+    builder.notes.append('the bench plays packets in bursts to the last one ahead, which lands '
+                         'while picture 1 (800 P_Skip) holds the parser; it writes CONTROL with '
+                         'backlog_margin 1 at %d us, during slice 1, sends two packets more 5 us '
+                         'later and holds the rest until %d us, after slice 2 has started'
+                         % (MARGIN_WRITE // 1000, SECOND_SLICE // 1000))
+    builder.notes.append('RATE_RATIO 0 converts the coded macroblocks to P_Skip, so a re-encoded '
+                         'slice differs from its input')
+    builder.registers[REG_RATE_RATIO] = 0
+    builder.registers[REG_RESIDUAL_LEVEL] = 0
+    builder.backlog_passes = (2,)
+    return builder
+
+
+def case_multiplex():
+    def build(pad):
+        builder = Builder('multiplex', 142, 'the slice of spread_overflow started with words '
+                          'held just inside the limit of backlog_margin 2 (400), while video '
+                          'packets arrive in five slots of six of a 24 Mbit/s multiplex at 3 MHz')
+        sps, pps = backlog_start(builder)
+        first = len(builder.mux.packets)
+        spec = SliceSpec(pps, SLICE_P, LAST_SLICE, cheap_mbs(255, 55), frame_num=2, poc_lsb=4)
+        padded_access_unit(builder, [spec], 90000 + 2 * FRAME_TICKS, 18, sei=pad)
+        video = video_numbers(builder)
+        ahead = [number for number in video if number >= first][15]
+        closing_picture(builder, sps, pps, 3, 90000 + 3 * FRAME_TICKS, poc=6, count=80)
+        held = held_words(builder, 1, video.index(ahead))
+        multiplex_from(builder, ahead)
+        builder.arrival = Arrival(ARRIVE_MULTIPLEX, ahead, holds=[(ahead, MULTIPLEX_HOLD)])
+        builder.values.append(('multiplex_from_packet', ahead))
+        builder.values.append(('words_held_at_slice_1', held))
+        return builder, held
+
+    builder = fitted_padding(build, 396, 400, range(0, 60))
+    builder.notes.append('the bench plays packets in bursts ahead of packet %s, holds it until '
+                         '%d us after the first beat, 45 us before the slice starts, and plays '
+                         'the rest on a continuous 3 MHz byte clock; a null packet follows every '
+                         'five video packets from there on'
+                         % (builder.values[-2][1], MULTIPLEX_HOLD // 1000))
+    builder.registers[REG_CONTROL] = 0x2003
+    builder.registers[REG_RATE_RATIO] = 256
+    builder.registers[REG_RESIDUAL_LEVEL] = 0xFFFFFF
+    builder.registers[REG_PICTURE_LEVEL] = 0xFFFFFF
+    return builder
+
+
+def case_margin_limit():
+    def build(pad):
+        builder = Builder('margin_limit', 143, 'a 1280x720 slice from macroblock 17 (R = 3,583) '
+                          'in the layout of recoded_long, started with 64 words held, the limit '
+                          'of backlog_margin 1, and re-encoded while a byte clock of one video '
+                          'packet every 8,820 core cycles brings four packets more')
+        sps = gen.Sps(sps_id=0, width_mbs=80, height_mbs=45, level_idc=31, crop=(0, 0, 0, 0))
+        pps = gen.Pps(0, sps, pic_init_qp=26)
+        start(builder)
+        spec = SliceSpec(pps, SLICE_P, 0, [Mb('skip')] * 230, frame_num=1, poc_lsb=2)
+        nals, _ = builder.picture(sps, [spec], aud=1, nals_before=[sps.nal(), pps.nal()])
+        builder.send(nals, 90000 + FRAME_TICKS, filler=False)
+        first = len(builder.mux.packets)
+        mbs = recoded_long_rows(sps.width_mbs, sps.height_mbs)[17:960]
+        spec = SliceSpec(pps, SLICE_P, 17, mbs, frame_num=2, poc_lsb=4)
+        nals = padded_access_unit(builder, [spec], 90000 + 2 * FRAME_TICKS, 8, sei=pad)
+        closing_picture(builder, sps, pps, 3, 90000 + 3 * FRAME_TICKS, poc=6, count=80)
+        video = video_numbers(builder)
+        held = held_words(builder, 1, video.index(first) + 3)
+        builder.values.append(('slice_bytes', len(nals[-1])))
+        builder.values.append(('byte_clock_from_packet', first + 3))
+        builder.arrival = Arrival(ARRIVE_BYTE_CLOCK, first + 3)
+        builder.values.append(('words_held_at_slice_1', held))
+        return builder, held
+
+    builder = fitted_padding(build, 64, 64, range(0, 200))
+    builder.notes.append('slice 0 is 230 P_Skip that hold the parser while the first three '
+                         'packets of picture 2 arrive in a burst; the bench then slows the byte '
+                         'clock to one packet every 8,820 core cycles')
+    builder.notes.append('picture 2 has no macroblocks 0 to 16 and ends at macroblock 959; a '
+                         'filler NAL unit runs to the end of its eighth packet')
+    builder.registers[REG_CONTROL] = 0x1003
+    builder.registers[REG_SKIP_DISTANCE] = 31
+    builder.registers[REG_RATE_RATIO] = 0
+    builder.registers[REG_RESIDUAL_LEVEL] = 0
+    return builder
+
+
+PICTURE_HOLD = 1542000
+
+
+def letterbox_mbs(content, width, height, top, bottom, coded_every):
+    active = sparse_mbs(content, width * (height - top - bottom), coded_every)
+    return [Mb('skip')] * (width * top) + active + [Mb('skip')] * (width * bottom)
+
+
+def case_letterbox():
+    builder = Builder('letterbox', 144, 'three 1280x720 P pictures letterboxed to 2.35:1, each '
+                      'one slice with 6 rows of P_Skip above and 5 below the active rows, video '
+                      'packets in bursts at least 8,820 core cycles apart')
+    builder.notes.append('nothing is dropped and no macroblock changes (RATE_RATIO 256, both '
+                         'levels at their maximum), so the output holds whichever slices the chip '
+                         'passes; SLICES_PASSED is measured, not checked')
+    builder.notes.append('one active macroblock in 30 is a coded P_L0_16x16 with residual; a '
+                         'picture of about 17 packets takes up to about 171,000 cycles to '
+                         're-encode, longer than its packets take to arrive, so the bench holds '
+                         'the last packet of each picture until 185,000 cycles (1,542 us) after '
+                         'its first and starts the next picture 73.5 us later; the parser then '
+                         'waits for the last packet as it would in a stream of the specified '
+                         'rate, whose pictures bring far more packets')
+    sps = gen.Sps(sps_id=0, width_mbs=80, height_mbs=45, level_idc=31, crop=(0, 0, 0, 0))
+    pps = gen.Pps(0, sps, pic_init_qp=28)
+    content = builder.content(level=3.0, field=(5, -2))
+    start(builder)
+    holds = []
+    first = len(builder.mux.packets) * VIDEO_INTERVAL_NS
+    for frame_num in (1, 2, 3):
+        start_number = len(builder.mux.packets)
+        mbs = letterbox_mbs(content, sps.width_mbs, sps.height_mbs, 6, 5, 30)
+        spec = SliceSpec(pps, SLICE_P, 0, mbs, frame_num=frame_num, poc_lsb=2 * frame_num)
+        nals, _ = builder.picture(sps, [spec], aud=1,
+                                  nals_before=[sps.nal(), pps.nal()] if frame_num == 1 else ())
+        builder.send(nals, 90000 + frame_num * FRAME_TICKS, filler=False)
+        builder.values.append(('picture_%d_bytes' % frame_num, sum(len(nal) for nal in nals)))
+        # a picture takes up to about 171,000 cycles to re-encode from its first packet
+        numbers = range(start_number, len(builder.mux.packets))
+        holds += [(number, first + index * VIDEO_INTERVAL_NS) for index, number in
+                  enumerate(numbers[:-1])]
+        holds.append((numbers[-1], first + PICTURE_HOLD))
+        first += PICTURE_HOLD + VIDEO_INTERVAL_NS
+    closing = len(builder.mux.packets)
+    closing_picture(builder, sps, pps, 4, 90000 + 4 * FRAME_TICKS, poc=8, count=80)
+    holds += [(number, first + index * VIDEO_INTERVAL_NS) for index, number in
+              enumerate(range(closing, len(builder.mux.packets)))]
+    builder.registers[REG_RATE_RATIO] = 256
+    builder.registers[REG_RESIDUAL_LEVEL] = 0xFFFFFF
+    builder.registers[REG_PICTURE_LEVEL] = 0xFFFFFF
+    builder.timed_registers = (REG_SLICES_PASSED,)
+    builder.arrival = Arrival(ARRIVE_BURSTS, holds=holds)
+    return builder
+
+
 CASES = {
     'workload': case_workload,
     'skip_r1': case_skip_r1,
@@ -1367,6 +1774,12 @@ CASES = {
     'recoded_far': case_recoded_far,
     'recoded_long': case_recoded_long,
     'recoded_starts': case_recoded_starts,
+    'spread_overflow': case_spread_overflow,
+    'spread_overflow_m1': lambda: case_spread_overflow(margin=1),
+    'control_write': case_control_write,
+    'multiplex': case_multiplex,
+    'margin_limit': case_margin_limit,
+    'letterbox': case_letterbox,
 }
 
 
@@ -1384,13 +1797,15 @@ def write_stream(path, data, title, masked=()):
             handle.write('%03x\n' % (flags | byte))
 
 
-def expected_outputs(directory, beats, registers, backlog_passes=(), timed_registers=()):
+def expected_outputs(directory, beats, registers, backlog_passes=(), timed_registers=(),
+                     overflow_packets=()):
     try:
         from model import trt
     except ImportError:
         return None
     config = trt.Config.from_registers(registers)
     config.backlog_passes = tuple(backlog_passes)
+    config.overflow_packets = tuple(overflow_packets)
     result = trt.run(beats, config)
     if timed_registers:
         same_either_way(beats, config, result, timed_registers)
@@ -1435,7 +1850,7 @@ def main(argv=None):
         directory = os.path.join(args.root, name)
         beats = builder.write(directory)
         result = expected_outputs(directory, beats, builder.registers, builder.backlog_passes,
-                                  builder.timed_registers)
+                                  builder.timed_registers, builder.overflow_packets)
         summary = ' (inputs only)'
         if result is not None:
             summary = ', out %d passed and %d video packets' % (len(result.passed) // 188,

@@ -66,6 +66,7 @@ class Config:
     residual_level: int = 0
     picture_level: int = 0x2000
     backlog_passes: tuple = ()
+    overflow_packets: tuple = ()
 
     @classmethod
     def from_registers(cls, registers):
@@ -115,7 +116,8 @@ def run(beats, config=None, schedule=()):
         if number in changes:
             video_pid = changes[number].get('video_pid', video_pid)
             video_enable = changes[number].get('video_enable', video_enable)
-        demux.packet(data, err, complete, video_pid, video_enable)
+        demux.packet(data, err, complete, video_pid, video_enable,
+                     overflow=number in config.overflow_packets)
 
     rate_control = RateControl(config)
     packetizer = Packetizer(config.video_pid, counters)
@@ -184,6 +186,8 @@ def load_case(directory):
                 key, _, value = line.strip().partition('=')
                 if key == 'backlog_passes':
                     config.backlog_passes = tuple(int(item) for item in value.split())
+                if key == 'overflow_packets':
+                    config.overflow_packets = tuple(int(item) for item in value.split())
     return beats, config
 
 

@@ -69,7 +69,7 @@ class Demux:
         self.records.append((TAG_BREAK, 0, pid))
         self.records.append((TAG_COMMIT, 1, pid))
 
-    def packet(self, data, err, complete, video_pid, video_enable):
+    def packet(self, data, err, complete, video_pid, video_enable, overflow=False):
         if (video_pid, video_enable) != self.selection:
             self.selection = (video_pid, video_enable)
             self.state.lose()
@@ -107,7 +107,18 @@ class Demux:
             self.counters['video_packets_in'] += 1
         elif outcome in ('error', 'continuity'):
             self.counters['continuity_errors'] += 1
-        if records:
+        if overflow:
+            # The input FIFO had no room: the packet's records are written and taken
+            # back, and a break follows. The demultiplexer itself goes on as if the
+            # packet had been stored.
+            if outcome != 'accepted' or not records:
+                raise ValueError('only an accepted video packet with records can overflow '
+                                 'the input FIFO')
+            self.records += [record + (pid,) for record in records]
+            self.records.append((TAG_COMMIT, 0, pid))
+            self.send_break()
+            self.counters['overflows'] += 1
+        elif records:
             self.records += [record + (pid,) for record in records]
             self.records.append((TAG_COMMIT, 1, pid))
         if pcr is not None:

@@ -36,4 +36,5 @@ release_1_0                release, pass     +0.565    0.000      +0.117  n/a   
 ir_release                 IR drop           n/a       n/a        n/a     n/a       n/a    n/a
 scan_shift_release         scan simulation   n/a       n/a        n/a     n/a       n/a    n/a
 recoded_skips              bench, analysis   n/a       n/a        n/a     n/a       n/a    n/a
+backlog_arrival            bench, 1.0, 1.1   n/a       n/a        n/a     n/a       n/a    n/a
 =========================  ================  ========  =========  ======  ========  =====  ==========

@@ -2,14 +2,16 @@
 # Builds the chip bench with the macroblock probe (tests/measure/mb_probe.sv)
 # and runs one bench test with it: tests/measure/run.sh TEST LOG [plusargs].
 # The probe log has one line per macroblock; tests/measure/mb_costs.py sums it.
+# DESIGN names another design file (eco/toulon_chip_eco1.json for release 1.1).
 set -eu
 cd "$(dirname "$0")/../.."
 out=${OUT:-build/measure}
 test=$1; log=$2; shift 2
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+design=${DESIGN:-design.json}
 mkdir -p "$out"
-read -r -a rtl < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-read -r -a bench < <(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+read -r -a rtl < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+read -r -a bench < <(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
