@@ -55,6 +55,13 @@ bench-windows:
 	        tb/run.sh '+test=long_headers +seed=6' || exit 1; \
 	done
 
+# Letterboxed 1280x720 pictures at backlog_margin 0 and 1: SLICES_PASSED is
+# a measurement, too long a run for the sign-off bench
+.PHONY: bench-letterbox
+bench-letterbox:
+	DESIGN=eco/toulon_chip_eco1.json OUT=build/bench_letterbox tb/run.sh '+test=letterbox +seed=13 +release=1.1'
+	grep -h '^letterbox: ' build/bench_letterbox/run.*.log
+
 # The workload figure counts only for a re-encoded row. A broken input, the
 # workload held behind an all-skip picture so that its slice is passed, must
 # fail the workload run on SLICES_PASSED and print no figure.
@@ -73,7 +80,7 @@ workload_bad:
 # runs, and the flow with the checks on its placed design. Every step runs,
 # and the closing line counts them.
 CI_LANE_BENCH = ci-bench
-CI_LANE_MODEL = ci-design-1-0 eco1-rtl-check model-check bench-windows workload_bad sequencer_bad
+CI_LANE_MODEL = ci-design-1-0 eco1-rtl-check model-check bench-windows workload_bad sequencer_bad bench-letterbox
 CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad $(CI_EQUIVALENCE) ci-early
 CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW)
 CI_LOGS = build/ci

@@ -94,7 +94,7 @@ eco1: eco1-layout eco1-netlist eco1-gds eco1-timing
 
 # the project's own layout checks on the ECO layout, in folders of its own
 ECO1_CHECK_VARIABLES = ROUTED_CHECK_DEF=$(ECO1_DEF) CHECK_DEF=$(ECO1_DEF) CHECK_GDS=$(ECO1_GDS) LAYOUT_CHECKS=$(ECO1_DIR)/checks \
-    FINAL_DEF=$(ECO1_DEF) FINAL_NETLIST=$(ECO1_NETLIST) GATE_DIR=$(ECO1_DIR)/gate SCAN_SIM_DIR=$(ECO1_DIR)/scan_sim \
+    FINAL_DEF=$(ECO1_DEF) FINAL_NETLIST=$(ECO1_NETLIST) SCAN_SIM_DIR=$(ECO1_DIR)/scan_sim \
     SCAN_REPORT=$(ECO1_LAYOUT)/scan_chains.rpt IR_DEF=$(ECO1_DEF) IR_DIR=$(ECO1_DIR)/ir PAD_DEF=$(ECO1_DEF) \
     SHIFT_VCD=$(ECO1_DIR)/scan_sim/shift.vcd WORKLOAD_VCD=$(ECO1_DIR)/ir/func/workload.vcd \
     OWN_CHECKS_DIR=$(ECO1_DIR)/own_checks
@@ -109,3 +109,17 @@ doc/layout_eco1.png: $(ECO1_DEF) scripts/eco_picture.py
 	    $(addprefix --lef ,$(GDS_LEFS)) --out $@
 	python3 scripts/eco_picture.py --def $< --start-def build/eco/toulon_chip.def --report $(ECO1_LAYOUT)/eco1.rpt \
 	    $(addprefix --lef ,$(GDS_LEFS)) --area 770,680,1270,1220 --size 1000 --out doc/layout_eco1_region.png
+
+# hand-off views of the ECO layout, as for 1.0
+ECO1_HANDOFF_DIR = $(ECO1_DIR)/handoff
+.PHONY: eco1-handoff
+eco1-handoff: $(ECO1_GDS) $(ECO1_LAYOUT)/toulon_chip.odb flow/handoff.tcl
+	rm -rf $(ECO1_HANDOFF_DIR)
+	mkdir -p $(ECO1_HANDOFF_DIR)
+	for corner in slow typ fast; do \
+	    FLOW_THREADS=$(FLOW_THREADS) FLOW_IN=$(ECO1_LAYOUT) HANDOFF_CORNER=$$corner HANDOFF_OUT=$(ECO1_HANDOFF_DIR) \
+	        $(PNR) -exit flow/handoff.tcl > $(ECO1_HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
+	        || { tail -n 20 $(ECO1_HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(ECO1_GDS) constraints/*.sdc $(ECO1_HANDOFF_DIR)/
+	ls -l $(ECO1_HANDOFF_DIR)

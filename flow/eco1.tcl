@@ -78,7 +78,8 @@ foreach cell $eco_new_cells {
   if {[info exists scan_master($master)]} {
     set master $scan_master($master)
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  # bus brackets in a register's name are stored escaped, as the netlist reader stores them
+  set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
   foreach {pin net_name} $pins {
     set net [find_net $net_name]
     [$inst findITerm $pin] connect $net
