@@ -637,3 +637,214 @@ what was changed after the reviews.
        It is not a proof, and the limit rests on it for R of 1,791 and
        more, other than 3,600.
      - open (no proof)
+
+Review of the backlog margin (release 1.1)
+------------------------------------------
+
+The backlog margin, CONTROL[13:12], was reviewed on paper against the
+specification (Backlog pass-through), the interface document (Transport
+stream input and the CONTROL register), the integration guide (Input
+timing and backlog margin, Limitations and open items), the RTL change of
+ECO 1 and the script that computes the tables. Cases were worked by hand
+and with throwaway scripts, and the changed RTL lines were simulated
+against the stated test. Figures agree with the script's output unless a
+row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 46 8 16
+
+   * - Id
+     - Case or finding
+     - Evidence
+     - Severity
+     - Status
+   * - D1
+     - Setting 0, video packets in bursts with n = 1, the first slice of
+       a one-slice 1280x720 picture (R = 3,600) with up to 64 words held.
+     - The term allows 16 packets (448 words) and T_max is
+       8,820 x 16 - 1,200 = 139,920 cycles. The count bound takes 142,270
+       cycles and the densest mix found 130,791, so the limit rests on the
+       mixes found and is not proven, as the text says. A 17th packet
+       needs a slice of at least 139,920 cycles, 38.8 a macroblock. With
+       kept skips at 30 cycles and no words freed, that takes 2,448
+       re-coded skips at 43 cycles (68% of the picture) or 2,652 at 42,
+       against 1,634 (45%) in recoded_long. The count allows 54 of the 79
+       skips of a row (68%), so an overflow needs a mix close to the
+       count's own limit.
+     - note
+     - holds (not proven, as stated)
+   * - D2
+     - Each video packet spread evenly over its 8,820 cycles (n = 1 on a
+       continuous byte clock). A slice of R below 256 that takes about
+       10,000 cycles and frees fewer than 28 words starts with W just
+       inside the limit.
+     - At setting 1, W = 428 and 1 + 1 + floor(10,000 / 8,820) = 3
+       packets bring at most 84 words, 512 in all, so the FIFO fills but
+       does not overflow whatever the slice frees. T_max is 17,640. At
+       setting 0, W = 456 and T_max is 8,820. The count lets in 84 words,
+       540 in all, an overflow on paper of 28 words less those freed. With
+       the bytes actually spread evenly, the open packet (written but not
+       yet committed, so outside W), the next packet and the start of a
+       third bring 56 to 59 words in 10,000 cycles (27 or 28 words a
+       packet), up to 3 over, and 81 words by 17,000 cycles. A word-level check of this source finds
+       setting 1 the lowest that absorbs P x (floor(R / 256) + 2) cycles,
+       as the table of settings by source gives.
+     - note
+     - holds
+   * - D3
+     - A 24 Mbit/s multiplex at 3 MHz with video in five slots of six.
+     - A slot is 188 bytes at 3 MHz, 7,520 cycles. Five video starts fall
+       within 30,081 cycles, where floor(T / 8,820) is 3, and 10, 15 and
+       20 starts within 75,201, 120,321 and 165,441 cycles leave the same
+       excess of 2, so n = 2. The byte clock is continuous, so the text
+       requires setting 2. The packets open or starting in every window
+       of 8,820 x (k + 2) cycles stay within k + 4 (script and word-level
+       check). Setting 1 would not do: from a slice start at the end of a
+       video packet, 93 words arrive within 17,640 cycles against 84. At
+       setting 2 the limit at R = 3,600 is 8 words, so the first slice of
+       every one-slice 1280x720 picture is passed. The mean video interval
+       is 9,024 cycles (20.0 Mbit/s of transport stream), less than the
+       13,593 packets a second of the specified stream.
+     - note
+     - holds
+   * - D4
+     - R = 3,583 (first_mb_in_slice 17 of a 1280x720 picture) at setting
+       1 with W = 64.
+     - floor(3,583 / 256) = 13, so the limit is 512 - 28 x 16 = 64 words
+       and the room is 16 packets. T_max is 132,300 cycles for n = 1 with
+       any timing and 131,100 for n = 2 in bursts. The densest mix found
+       takes 130,174 cycles and lets in 16 packets in both cases (1 + 1 +
+       14 and 2 + 14), 512 words, so the FIFO bound is kept with no word
+       to spare. The count bound takes 141,604 cycles and allows 18
+       packets, 568 words. The bound rests on the mixes found, as the text
+       lists (3,093 to 4,094 in bursts, 3,347 to 4,095 with any timing),
+       and one setting above need in bursts (T_max 139,920) the count
+       still fails, also as listed. The count takes rows of 80 from the
+       slice start instead of picture rows, which for a start at
+       macroblock 17 overstates it by 30 cycles.
+     - note
+     - holds (not proven, as stated)
+   * - D5
+     - A 2.35:1 picture letterboxed in 1280x720, one slice a picture. When
+       is the next picture passed after the static tail?
+     - 1,280 / 2.35 = 544.7 active lines leave 87.7 lines a bar, so rows
+       40 to 44 are whole bar rows, 400 P_Skip and 12,000 cycles at 30.
+       With the next header in a packet of its own, setting 0 needs
+       3 x 8,820 + 1,200 = 27,660 cycles (922 P_Skip) and setting 1 needs
+       18,840 (628). With the header in the tail's packet they need 18,840
+       (628) and 10,020 (334). The tail therefore passes the next picture
+       only at setting 1 with a shared packet or packets back to back, and
+       after any tail at settings 2 and 3, as the text says. The figures
+       assume bars coded as P_Skip with vector 0 (kept at 30 cycles), the
+       tail's packet landing as the parser starts the tail, packets exactly
+       8,820 cycles apart and a next picture that is re-encoded at all (in
+       an IBBP stream the picture after a P picture is a B picture and is
+       passed anyway). A parser that reaches the tail late needs fewer
+       P_Skip. W at the slice check counts from the first word of the
+       slice NAL unit, so it includes the 10 header bytes, about 21 words
+       rather than 20. No figure changes (checked at 20, 21 and 24).
+     - note
+     - holds
+   * - D6
+     - RTL, backlog_limit = 512 - 28 x margin compared with the 1.0 sum,
+       against the stated test.
+     - backlog_limit is 512, 484, 456 and 428 in 11 bits and never
+       borrows. The sum {1'b0, occupancy} + slice_words is at most
+       512 + 28 x 33 = 1,436, inside 11 bits, and every operand is
+       unsigned, so W + 28 x (k + 2) > 512 - 28 x m is exactly
+       W + 28 x (k + 2 + m) > 512. A testbench of the changed lines
+       against the stated test over W 0 to 512, R 1 to 8,191 and m 0 to 3
+       (16,807,932 cases) found no difference in the simulator. Setting 0
+       gives the expression of release 1.0, and the ECO's RTL matches the
+       patch line for line.
+     - note
+     - holds
+   * - D7
+     - RTL, the register field. Reset, read-back, CONTROL writes and the
+       moment it is read.
+     - The field is a flop on the gated configuration clock, reset to 0
+       by the chip reset and kept through the core soft reset. It reads
+       back at [13:12], with [11:10] and [31:14] at 0, and release 1.0
+       reads 0 there. A CONTROL write loads the enables, the soft resets
+       and the margin together, so a host that writes 0x103 and then 0x003
+       around a soft reset returns to setting 0 (the integration guide
+       asks the host to keep bits 13:12). The backlog flop takes the
+       margin with W and R in every cycle, and the slice check uses its
+       value of one cycle earlier, so a write that lands before a slice's
+       check acts on that slice. ID stays 0x54525401 although its low byte
+       is the revision, so software can tell release 1.1 only by writing
+       the field and reading it back.
+     - note
+     - holds
+   * - D8
+     - The count bound fixes one changed coded macroblock a row.
+     - The script takes c = 1 a row in r <= (2N + 3c + rows) / 3. A coded
+       P_L0_16x16 converted to P_Skip takes 30 cycles, as a kept skip
+       does, yet each one raises the count by a third of a re-code and
+       starts a new run of P_Skip, which may hold one re-code at 51. With
+       19 conversions a row all 60 P_Skip of the row may be re-coded, for
+       3,231 cycles a row with one 51-cycle re-code a row and 3,383 with
+       one a run, against 3,153. At R = 3,600 the count then gives
+       145,702 or 152,390 cycles against 142,270, and the second is over
+       both 148,740 and 149,940 of one setting above need. The first R
+       where the count fails moves from 1,525 to 1,273 (1,011 with one a
+       run) in bursts at need, from 1,780 to 1,521 (1,248) with any
+       timing, and from 3,316 and 3,571 to 2,801 and 3,049 (2,262 and
+       2,291) one setting above need. The text credits the input bits of
+       a coded macroblock against its own extra cycles only, and counts
+       the cheap ones at their cycles, so the re-codes that a conversion
+       allows are covered by neither. A conversion adds at most
+       13 / 3 + 8 = 12.3 cycles for at least 5 input bits, 2.5 a bit and
+       under the 3 a bit of the text's argument, so that argument may
+       restore the ranges if it is made for them and for packet timing.
+       As written, the proven ranges of both tables, "R = 3,600 among
+       them" in the integration guide and the method check of release 1.0
+       (1,791) all rest on c = 1.
+     - serious
+     - fixed in the text: the count takes converted and written coded
+       P_L0_16x16 without residual in any number, one long re-code a
+       run, and credits their bits in whole packets (P for each 1,568
+       bits). R = 3,600 counts 146,196, proven one setting above need.
+       Ranges redone (755 and 1,009 at need). Open: slices with other
+       coded macroblocks rest on the per-bit figure
+   * - D9
+     - The densest mix found is taken at 36.3 cycles a macroblock.
+     - recoded_long takes 130,683 cycles for 3,599 macroblocks, 36.311 a
+       macroblock, and its rows below the set-up rows take up to
+       42 + 38 x 43 + 41 x 30 = 2,906 cycles, 36.33 a macroblock. The
+       script uses 36.3 x R + 111. With 36.311 x (R - 1) + 141 (98 for
+       header and end, 43 for the first macroblock) the densest mix also
+       ends after T_max at R = 4,094 (by 22 cycles) and 4,337 (by 25) in
+       bursts at setting 0, beside the 4,095 and 4,338 to 4,351 that the
+       documents name. At R = 3,600 it gives 130,824 against 130,791.
+     - minor
+     - fixed in the text: 36.311 x (R - 1) + 141, with 4,094 and 4,337
+       to 4,351 named
+   * - D10
+     - The static tail for setting 1 in the integration guide.
+     - Setting 1 is also the setting for n = 2 in bursts, whose packets
+       can come back to back. For such a source the specification's rule
+       takes one interval less, 334 P_Skip and not 628, so the 400-P_Skip
+       letterbox tail passes every second picture at setting 1. The
+       integration table gives 628 and names 334 only for a shared packet,
+       and its note assumes packets 73.5 us apart, which an n = 2 source
+       does not keep. The specification names both cases.
+     - minor
+     - fixed in the text: 334 (40 with a shared packet) for n = 2 in
+       bursts, in both tables
+   * - D11
+     - The specified stream in its usual carriage.
+     - The table of settings by source gives n = 2 for a single-program
+       stream at its own rate (slots of 8,717 cycles, video in 85 of 86),
+       so the specified stream sent that way needs setting 2 on a
+       continuous byte clock and setting 1 in bursts. At setting 2 the
+       limit at R = 3,600 is 8 words while the header's own packet leaves
+       about 20, so a 1280x720 stream coded one slice a picture has none
+       of its P or I pictures re-encoded, and its rate falls only by
+       picture drops. The documents give the cost of each setting but not
+       that the stream the chip is specified for needs setting 1 or 2 in
+       its usual form.
+     - minor
+     - fixed in the text: integration guide, Input timing and backlog
+       margin, and its limitations

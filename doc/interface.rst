@@ -155,7 +155,7 @@ the input FIFO from filling (specification, Backlog pass-through) is
 derived for the specified stream, 20 Mbit/s of H.264 at 185 bits a
 macroblock, whose video packets come one every 8,820 core cycles (73.5 us
 at 120 MHz) with their PES and TS overhead. The rule is a count. In any T
-consecutive core cycles, for T up to 180,000 (1.5 ms), at most
+consecutive core cycles, for T up to 240,000 (2 ms), at most
 n + floor(T / 8,820) packets of the video PID may start. Video packets
 that start at least 73.5 us apart give n = 1, and video packets sent back
 to back give n = 2 or more. The source is in bursts when each video packet

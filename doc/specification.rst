@@ -230,8 +230,9 @@ The arrival rule is a count. In any T consecutive core cycles at most
 n + floor(T / P) video packets may start, where n is a property of the
 source. A source whose video packets start at least P apart has n = 1,
 and one that can send video packets back to back has n = 2 or more. The
-count is needed for T up to 180,000 cycles (1.5 ms), which covers the
-longest slice counted below. A source is in bursts when each video packet arrives whole
+count is needed for T up to 240,000 cycles (2 ms), which covers the
+longest slice counted below (198,611 cycles at R = 4,351 before any
+credit for bits). A source is in bursts when each video packet arrives whole
 within 1,200 cycles (10 us) of its sync byte (188 bytes take 7 us at
 27 MHz). Any other byte timing up to 27 MHz is allowed as well, but then a
 packet may stay open for any time. Packets of other PIDs do not enter
@@ -312,24 +313,39 @@ with any other byte timing. At that setting T_max is
 P x (floor(R / 256) + 2), less 1,200 cycles in bursts, and each further
 step adds P. With n = 1 in bursts, setting 0 and P = 9,024 this is the
 9,024 x (floor(R / 256) + 1) + 7,824 of release 1.0. Words that the slice
-itself frees are not counted. A slice of P_Skip only takes 30 x R + 98
-cycles, far inside. For the 1280x720 case of twenty one-packet all-skip
+itself frees are counted only as given below. A slice of P_Skip only takes
+30 x R + 98 cycles, far inside. For the 1280x720 case of twenty one-packet all-skip
 pictures, each picture takes 108,000 cycles to re-test while a new one
 arrives every 8,820 cycles, so the second picture already starts over the
 limit.
 
-Coded macroblocks bring input bits, which the parser frees from u_es_in,
-one word for each 56 bits. Every coded macroblock measured takes less than
-3 cycles more than a kept P_Skip for each of its input bits (P_L0_16x16
-13 for 5, P_8x8 43 for 16, the workload's 183 for 185), while the input
-brings one word every 315 cycles, so coded macroblocks free more words
-than the packets that their extra cycles let in. This holds over packet
-intervals; where their extra cycles alone carry a slice past T_max, a
-packet comes in whole before the words are freed, so the bounds below
-count the cheap coded macroblocks at their cycles. A re-coded P_Skip
-takes 42 to 51 cycles and brings no bits, so the limit holds only while
-re-coded skips are few enough. Which input skips are re-coded
-follows from the prediction rules:
+Coded macroblocks bring input bits, which the parser frees from u_es_in.
+A word holds at most 56 bits and is released once its last bit has entered
+the bit window, so B bits read since the slice start free at least
+floor(B / 56) words. A coded P_L0_16x16 brings at least 5 bits
+(mb_skip_run, mb_type, two mvd and coded_block_pattern). The count below
+takes the cheap coded macroblocks, coded P_L0_16x16 without residual,
+whether converted to P_Skip (30 cycles) or written coded (43), in any
+number and place, at their cycles and with the re-codes that they allow.
+Their bits are credited in whole packets. Once 28 x j words are freed,
+j packets fit beyond the term, so every 1,568 bits (28 words) of finished
+cheap macroblocks lengthen T_max by P. The macroblock in progress is not
+credited, and neither are the bits of P_Skip and of the macroblocks that
+start rows. The first 314 cheap macroblocks of a slice therefore earn no
+credit, and each further 314 add at most about 4,100 cycles for the 8,820
+of their credit.
+
+A coded macroblock with residual or with more than one partition is
+counted as a cheap one written coded. Its further cycles rest on the
+measured figure that every such macroblock takes less than 3 cycles more
+than a kept P_Skip for each of its input bits (P_8x8 43 for 16, the
+workload's 183 for 185), against 5.6 cycles of input for each credited
+bit. That figure holds over packet intervals but gives no bound within
+one, so the proofs below cover slices in which every coded macroblock is
+a cheap one or starts a row without residual. A re-coded P_Skip takes
+42 to 51 cycles and brings no bits, so the limit holds only while
+re-coded skips are few enough. Which input skips are re-coded follows
+from the prediction rules:
 
 - A macroblock is changed when its output vector differs from its input
   vector. Only two kinds can be: a coded P_L0_16x16 converted to P_Skip,
@@ -363,7 +379,10 @@ follows from the prediction rules:
   changed kept one takes one of these links from a changed macroblock, so
   with k changed kept skips, c converted macroblocks and r re-coded skips
   in a slice, r + k is at most 3 x (k + c) plus one for each row. Of N
-  P_Skip that can be re-coded, at most (2N + 3c + rows) / 3 are.
+  P_Skip that can be re-coded, at most (2N + 3c + rows) / 3 are. Each
+  converted macroblock therefore adds one re-code to the count, and any
+  coded macroblock starts a new run that may hold a long re-code, so the
+  count takes c free and one long re-code in each run.
 - The densest mix found re-codes half of a row: 38 of the 79 P_Skip of
   every row below two set-up rows, each row started by one coded
   P_L0_16x16 with mvd 0. At SKIP_DISTANCE 4 (case recoded_skips) its
@@ -390,28 +409,33 @@ setting that it needs:
    * - Mix
      - Bound
    * - Densest found: recoded_long, 130,683 cycles for the 3,599
-       macroblocks after its first (36.3 a macroblock); recoded_skips
+       macroblocks after its first (36.311 a macroblock); recoded_skips
        35.9
-     - At 36.3 cycles a macroblock a slice ends within 36.3 x R + 111.
-       This is under T_max for every R that the setting re-encodes,
-       except in bursts at R = 4,095 (settings 0 and 1) and at R = 4,338
-       to 4,351 (setting 0), where it is over by up to 492 cycles.
+     - A slice ends within 36.311 x (R - 1) + 141 cycles (98 for header
+       and end, 43 for the first macroblock), 130,824 at R = 3,600. This
+       is under T_max for every R that the setting re-encodes, except in
+       bursts at R = 4,094 and 4,095 (settings 0 and 1) and at R = 4,337
+       to 4,351 (setting 0), where it is over by up to 534 cycles.
        recoded_skips re-encoded at W = 64 ends by 129,500, inside even
        8,820 x 15 = 132,300.
-   * - Any re-code mix, by the count: the first 80 macroblocks at 43,
-       each row started by a macroblock of at most 73 cycles, re-coded
-       skips as the count allows at 43 and one a run at 51, the rest at
-       30
-     - Under T_max for every R below 1,525 in bursts and below 1,780
-       with any byte timing, and in the bands of the table below. A
-       whole 1280x720 picture (R = 3,600) takes 142,270 cycles against
+   * - Any mix of cheap coded macroblocks, by the count: the first 80
+       macroblocks at 43, each row started by a macroblock of at most 73
+       cycles, converted and written coded macroblocks in any number,
+       re-coded skips as the count allows at 43 and one a run at 51, the
+       other P_Skip at 30, less P for each 1,568 bits credited
+     - Under T_max for every R below 755 in bursts and below 1,009 with
+       any byte timing, and in the bands of the table below. A whole
+       1280x720 picture (R = 3,600) takes up to 146,196 cycles against
        139,920 in bursts and 141,120 with any byte timing. Elsewhere the
        count exceeds T_max and the limit rests on the mixes found.
    * - Either, at one setting above the need of the source
      - T_max grows by 8,820 cycles. The count holds for every R below
-       3,316 in bursts and below 3,571 with any byte timing, in the bands
+       2,546 in bursts and below 2,800 with any byte timing, in the bands
        below and at R = 3,600 (against 148,740 and 149,940). The densest
        mix found is inside T_max for every R.
+   * - Either, at two settings above the need of the source
+     - The count holds for every R below 4,335 in bursts and for every R
+       with any byte timing.
 
 .. list-table:: Values of R where the count bound proves the limit
    :header-rows: 1
@@ -422,27 +446,35 @@ setting that it needs:
        setting always passes rests on the mixes found, apart from the
        values named above)
    * - Bursts, at need
-     - 1 to 1,524, 1,536 to 1,749, 1,792 to 1,973, 2,048 to 2,196,
-       2,304 to 2,420, 2,560 to 2,643, 2,816 to 2,869, 3,072 to 3,092
+     - 1 to 754, 768 to 977, 1,024 to 1,201, 1,280 to 1,426, 1,536 to
+       1,649, 1,792 to 1,873, 2,048 to 2,096, 2,304 to 2,320
    * - Any byte timing, at need
-     - 1 to 1,779, 1,792 to 2,003, 2,048 to 2,227, 2,304 to 2,451,
-       2,560 to 2,674, 2,816 to 2,898, 3,072 to 3,122, 3,328 to 3,346
+     - 1 to 1,008, 1,024 to 1,232, 1,280 to 1,455, 1,536 to 1,680,
+       1,792 to 1,904, 2,048 to 2,127, 2,304 to 2,351, 2,560 to 2,574
    * - Bursts, one setting above need
-     - 1 to 3,315, 3,328 to 3,539, 3,584 to 3,762, 3,840 to 3,987,
-       4,096 to 4,211
+     - 1 to 2,545, 2,560 to 2,768, 2,816 to 2,992, 3,072 to 3,215,
+       3,328 to 3,440, 3,584 to 3,664, 3,840 to 3,887, 4,096 to 4,111
    * - Any byte timing, one setting above need
-     - 1 to 3,570, 3,584 to 3,793, 3,840 to 4,017, 4,096 to 4,241
+     - 1 to 2,799, 2,816 to 3,023, 3,072 to 3,246, 3,328 to 3,470,
+       3,584 to 3,693, 3,840 to 3,918, 4,096 to 4,142
+   * - Bursts, two settings above need
+     - 1 to 4,334
+   * - Any byte timing, two settings above need
+     - every R
 
-Release 1.0 is setting 0 and was derived at 9,024 cycles. At the
-specified stream's 8,820 cycles, with video packets in bursts, the count
-proves its limit only for R below 1,525 and in the bands up to 3,092. For
-the first slice of every 1280x720 picture (R = 3,600) and for every
-other slice from R = 3,093 on, the limit of release 1.0 rests on the
-mixes found, whose share of one half is not proven (design review, row
-C10). At R = 4,095 and 4,338 to 4,351 even the densest mix found can end
-after T_max, so there the limit of release 1.0 is neither proven nor
-supported by search. A source with spread or adjacent video packets is
-outside the derivation at setting 0.
+Release 1.0 is setting 0 and was derived at 9,024 cycles with a count
+that allowed one converted macroblock a row and left out the cheap coded
+macroblocks written coded. At the specified stream's 8,820 cycles, with
+video packets in bursts, the count above proves its limit only for R
+below 755 and in the bands up to 2,320. At 9,024 cycles the same count
+fails first at R = 1,005, against 1,791 for the count of release 1.0.
+For the first slice of every 1280x720 picture
+(R = 3,600) and for every other slice from R = 2,321 on, the limit of
+release 1.0 rests on the mixes found, whose share of one half is not
+proven (design review, row C10). At R = 4,094, 4,095 and 4,337 to 4,351
+even the densest mix found can end after T_max, so there the limit of
+release 1.0 is neither proven nor supported by search. A source with
+spread or adjacent video packets is outside the derivation at setting 0.
 
 The setting that a source needs follows from its byte timing and its n.
 
@@ -479,7 +511,9 @@ more is never re-encoded. A one-slice 1280x720 P picture that ends with
 a run of N P_Skip keeps the parser for 30 x N cycles while the next
 picture arrives, and the next picture is passed when its slice header
 finds more words held than the limit. In the model behind the last
-column of the table below each picture starts a packet of its own, and the bytes behind its
+column of the table below each picture starts a packet of its own, the
+last packet of the picture before lands as the parser starts its tail of
+N P_Skip, and the bytes behind its
 slice header in that packet make about 20 words (184 bytes less a 19-byte
 PES header, a 6-byte access unit delimiter, a 12-byte picture timing SEI
 and a 10-byte slice header with its start code, 137 bytes). Each later
@@ -488,13 +522,22 @@ each whole within 1,200, the j-th packet after the header's has landed
 when 30 x N reaches (j + 1) x 8,820 + 1,200. Setting 0 needs two such
 packets (20 + 2 x 26.3 > 64), so N = 922, and setting 1 needs one
 (20 + 26.3 > 36), so N = 628. Where the next slice header shares the
-last packet of the tail (several pictures in one PES packet), or video
-packets can come back to back, one interval less is needed, 628 and 334
-P_Skip. A 2.35:1 picture letterboxed in 1280x720 ends with five rows of
-P_Skip (400, 12,000 cycles). That tail passes the next picture at
-setting 1 only in that case, and at settings 2 and 3 the next picture is
-passed after any tail. A passed picture is not re-tested and leaves the
-FIFO at about 1.4 cycles a byte, so the picture after it starts with few
+last packet of the tail (several pictures in one PES packet), one
+interval less is needed, 628 and 334 P_Skip. A source in bursts with
+n = 2, which also needs setting 1, can send video packets back to back,
+which takes one interval off again: 334 P_Skip with the header in a
+packet of its own and 40 with a shared one. At settings 2 and 3 the next
+picture is passed after any tail. A 2.35:1 picture letterboxed in
+1280x720 ends with five rows of P_Skip (400, 12,000 cycles). The bar
+alone passes the next picture at setting 1 only for a shared packet or
+packets back to back. The figures count only the P_Skip that the parser
+works through after the last packet has landed, and that packet also
+carries the active macroblocks ahead of the bar. In case letterbox
+(bench run pcr_pids, run record "Arrival modes and backlog margin
+cases") they add about 9,000 cycles to the 11,970 of the bar, so the next
+picture is passed at setting 1 with its header in a packet of its own and
+video packets 73.5 us apart. A passed picture is not re-tested and leaves
+the FIFO at about 1.4 cycles a byte, so the picture after it starts with few
 words held and at most every second picture is passed in this way.
 
 .. list-table:: Backlog margin settings
@@ -511,17 +554,17 @@ words held and at most every second picture is passed in this way.
      - bursts with n = 1
      - 456 and 64 words
      - R of 4,352 or more, so one-slice 1280x960 and larger pictures
-     - Proven below 1,525 and in bands to 3,092. The rest up to 4,351
-       rests on the mixes found, except 4,095 and 4,338 to 4,351.
+     - Proven below 755 and in bands to 2,320. The rest up to 4,351
+       rests on the mixes found, except 4,094, 4,095 and 4,337 to 4,351.
      - 922 P_Skip (628)
    * - 1
      - n = 1 with any byte timing, n = 2 in bursts
      - 428 and 36 words
      - R of 4,096 or more, adding 1280x832 and 1280x864
-     - Proven below 1,780 and in bands to 3,346 (1,525 and 3,092 in
+     - Proven below 1,009 and in bands to 2,574 (755 and 2,320 in
        bursts). The rest up to 4,095 rests on the mixes found, except
-       4,095 in bursts.
-     - 628 P_Skip (334)
+       4,094 and 4,095 in bursts.
+     - 628 P_Skip (334), and 334 (40) with n = 2 in bursts
    * - 2
      - n = 2 with any byte timing, n = 3 in bursts
      - 400 and 8 words
@@ -535,11 +578,16 @@ words held and at most every second picture is passed in this way.
      - As setting 1, with the mixes found up to 3,583.
      - none, the picture is never re-encoded
 
+The proven column is for a source at the setting it needs. A source
+run one setting above its need has the ranges of the table of values
+of R above, R = 3,600 among them, and two settings above nearly every R.
 In the last column the figure in parentheses is for a header that shares
 the tail's packet. The figures of the settings come from
-``scripts/backlog_margins.py``, which first repeats the figures of
-release 1.0 at 9,024 cycles (142,270 against 143,184 at R = 3,600, the
-count failing first at R = 1,791) as a check of its method.
+``scripts/backlog_margins.py``. It first repeats the count of release 1.0
+at 9,024 cycles (142,270 against 143,184 at R = 3,600, failing first at
+R = 1,791) as a check of its cycle model, then checks the count against a
+search of every mix of cheap coded macroblocks at R = 175 and 420 and of
+every credit step at R = 1,000 and 3,600.
 
 A passed slice makes no macroblock units. Neither side of the predictor
 and neither count row (u_mv_in, u_mv_out, u_nnz_in, u_nnz_out) is written
