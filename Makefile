@@ -76,13 +76,15 @@ workload_bad:
 	@echo "workload_bad: failed as it must, on SLICES_PASSED and without a figure"
 
 # continuous integration
-# Three lanes run side by side: the sign-off bench, the model and long-header
-# runs, and the flow with the checks on its placed design. Every step runs,
-# and the closing line counts them.
+# Four lanes run side by side: the sign-off bench of release 1.1, the model
+# and long-header runs with the design checks of 1.0, the runs on broken
+# inputs and the letterbox, and the flow with the checks on its placed
+# design. Every step runs, and the closing line counts them.
 CI_LANE_BENCH = ci-bench
-CI_LANE_MODEL = ci-design-1-0 eco1-rtl-check model-check bench-windows workload_bad sequencer_bad bench-letterbox
+CI_LANE_MODEL = ci-design-1-0 eco1-rtl-check model-check bench-windows
+CI_LANE_BROKEN = workload_bad sequencer_bad bench-letterbox
 CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad $(CI_EQUIVALENCE) ci-early
-CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW)
+CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_BROKEN) $(CI_LANE_FLOW)
 CI_LOGS = build/ci
 CI_FLOW_THREADS ?= 4
 
@@ -97,6 +99,7 @@ ci:
 	@start=$$(date +%s); \
 	( $(call ci_lane,$(CI_LANE_BENCH)) ) & \
 	( $(call ci_lane,$(CI_LANE_MODEL)) ) & \
+	( $(call ci_lane,$(CI_LANE_BROKEN)) ) & \
 	( $(call ci_lane,$(CI_LANE_FLOW)) ) & \
 	wait; \
 	passed=0; failed=0; \

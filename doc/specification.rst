@@ -997,3 +997,21 @@ c38b2be      Review case S1: twenty one-packet all-skip pictures at
              (Backlog pass-through), and SLICES_PASSED (0x1C) counts it.
              The parser gains 2 flops and spi_regs 32.
 ===========  ==============================================================
+
+Release 1.0 is built from ``rtl/``, which stays as it is. Every later RTL
+change is a patch in ``eco/`` with patched copies of the files it touches,
+applied to the routed 1.0 layout as a functional ECO. ``make eco1-rtl-check``
+confirms that the copies are the frozen files with the patch applied.
+
+===========  ==============================================================
+release      change
+===========  ==============================================================
+1.1          ``eco/eco1.patch`` (spi_regs, toulon_core, nal_parser). The
+             backlog limit held for video packets in bursts only, and its
+             packet interval was taken from a rate slower than the
+             specified stream. CONTROL[13:12] backlog_margin (reset 0)
+             now lowers the limit by 28 words a step (Backlog
+             pass-through, table of settings). Two configuration flops on
+             the group-1 clock, scanned in chains 2 and 3; setting 0 is the
+             behaviour of 1.0.
+===========  ==============================================================
