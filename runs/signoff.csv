@@ -13,3 +13,17 @@ toulon_chip,setup_slack_ns,0.565201
 toulon_chip,synth_cells,45107
 toulon_chip,timed_endpoints,52525
 toulon_chip,wire_length_um,2.7409e+06
+toulon_chip_eco1,bench_mb_cycles,213
+toulon_chip_eco1,cell_area_um2,891275
+toulon_chip_eco1,core_area_um2,3.07624e+06
+toulon_chip_eco1,die_area_um2,6.12068e+06
+toulon_chip_eco1,excepted_endpoints,29368
+toulon_chip_eco1,exceptions,24
+toulon_chip_eco1,hold_slack_ns,0.116641
+toulon_chip_eco1,max_delays_ns,58.333
+toulon_chip_eco1,period_ns,8.333
+toulon_chip_eco1,power_mw,42.5112
+toulon_chip_eco1,setup_slack_ns,0.54605
+toulon_chip_eco1,synth_cells,45426
+toulon_chip_eco1,timed_endpoints,52539
+toulon_chip_eco1,wire_length_um,2.74715e+06
