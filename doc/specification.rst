@@ -898,8 +898,8 @@ start each case, and judge nothing but the case's output.
      - A core soft reset after a corrupted stream, with the clean stream
        then checked in full.
 
-The runs are repeated at three levels, and only the gate level starts from
-random state.
+In sign-off the runs are repeated at three levels, and only the gate level
+starts from random state.
 
 .. list-table::
    :header-rows: 1
