@@ -150,12 +150,14 @@ handoff: build/gds/toulon_chip.gds build/eco/toulon_chip.odb flow/handoff.tcl
 # below the layer checked: a run-time copy of the kit's deck, about 25 minutes
 KIT_DRC_DECKS = $(KIT_KLAYOUT)/tech/drc/rule_decks
 .PHONY: antenna_strict
-antenna_strict: build/gds/toulon_chip.gds
-	rm -rf build/antenna_strict
-	mkdir -p build/antenna_strict
+ANTENNA_GDS ?= build/gds/toulon_chip.gds
+ANTENNA_DIR ?= build/antenna_strict
+antenna_strict: $(ANTENNA_GDS)
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > build/antenna_strict/strict.drc
-	! cmp -s $(KIT_DRC_DECKS)/antenna.drc build/antenna_strict/strict.drc
-	$(KLAYOUT) -b -r build/antenna_strict/strict.drc -rd input=$(abspath $<) -rd topcell=toulon_chip \
-	    -rd report=$(abspath build/antenna_strict/antenna.lyrdb) > build/antenna_strict/antenna.log 2>&1
-	items=$$(grep -c '<item>' build/antenna_strict/antenna.lyrdb); echo "antenna_strict: $$items markers"; test $$items -eq 0
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	! cmp -s $(KIT_DRC_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc
+	$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $<) -rd topcell=toulon_chip \
+	    -rd report=$(abspath $(ANTENNA_DIR)/antenna.lyrdb) > $(ANTENNA_DIR)/antenna.log 2>&1
+	items=$$(grep -c '<item>' $(ANTENNA_DIR)/antenna.lyrdb); echo "antenna_strict: $$items markers"; test $$items -eq 0

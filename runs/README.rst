@@ -39,4 +39,5 @@ recoded_skips              bench, analysis   n/a       n/a        n/a     n/a   
 backlog_arrival            bench, 1.0, 1.1   n/a       n/a        n/a     n/a       n/a    n/a
 eco1_layout                ECO 1.1, routed   +0.546    0.000      +0.117  n/a       0      891,275
 signoff_eco1               sign-off 1.1      +0.546    0.000      +0.117  n/a       0      891,275
+release_1_1                release, pass     +0.546    0.000      +0.117  n/a       0      891,275
 =========================  ================  ========  =========  ======  ========  =====  ==========

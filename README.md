@@ -34,7 +34,15 @@ keeps ports, pins, their order, the outline, the placement and the clock
 tree of 1.0 frozen. The ECO stage (`make eco1`, record `eco1_layout`)
 replaces the cones of three registers, adds two configuration flops on
 existing leaves of the configuration clock and in the two chains of group
-1, and routes the 152 touched nets; no 1.0 cell moves. ECO1_STATUS
+1, and routes the 152 touched nets; no 1.0 cell moves.
+`signoff run signoff/toulon_chip_eco1.toml --record` on that build ended
+`SIGNOFF PASS` with 31 checks passed (run `signoff_eco1`), the release
+run `--release` on the same build ended `SIGNOFF PASS` with 32 passed and
+nothing open (`release_1_1`), and every own check passed on the ECO
+layout with every bad-input target failing as it must
+(`make eco1-own-checks`). Release 1.1 is signed off. The figures below
+name their runs; later commits change documents, records and the stricter
+antenna target's folders, no input of the layout or of sign-off.
 
 ![Release 1.1, changed region](doc/layout_eco1_region.png)
 
@@ -122,7 +130,8 @@ multiplex at setting 2; the letterbox at settings 0 and 1; the workload at
 settings 0 and 1; a write taking effect from the next slice), register
 tests of CONTROL[13:12], the planted fault of the margin term, a review of
 the change (rows D1 to D11), and the own checks on the ECO layout (all
-passed, with every bad-input target failing as it must). SIGNOFF11
+passed, with every bad-input target failing as it must), and its sign-off
+(`signoff_eco1`) and release run (`release_1_1`), both `SIGNOFF PASS`.
 
 Also closed: the "group 0 next while scan_en is 0" part of the shift
 sequencer check fails on its own broken input (`make sequencer_bad`, in
