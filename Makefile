@@ -76,15 +76,15 @@ workload_bad:
 	@echo "workload_bad: failed as it must, on SLICES_PASSED and without a figure"
 
 # continuous integration
-# Four lanes run side by side: the sign-off bench of release 1.1, the model
-# and long-header runs with the design checks of 1.0, the runs on broken
-# inputs and the letterbox, and the flow with the checks on its placed
-# design. Every step runs, and the closing line counts them.
+# Three lanes run side by side: the sign-off bench of release 1.1, the model
+# and long-header runs with the design check of 1.0, and the flow with the
+# checks on its placed design. Every step runs, and the closing line counts
+# them. The longer bench runs on broken inputs, the letterbox and the
+# random-start reset runs are in make signoff.
 CI_LANE_BENCH = ci-bench
-CI_LANE_MODEL = ci-design-1-0 eco1-rtl-check model-check bench-windows
-CI_LANE_BROKEN = workload_bad sequencer_bad bench-letterbox
+CI_LANE_MODEL = ci-design-1-0 eco1-rtl-check model-check bench-windows workload_bad
 CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad $(CI_EQUIVALENCE) ci-early
-CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_BROKEN) $(CI_LANE_FLOW)
+CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW)
 CI_LOGS = build/ci
 CI_FLOW_THREADS ?= 4
 
@@ -99,7 +99,6 @@ ci:
 	@start=$$(date +%s); \
 	( $(call ci_lane,$(CI_LANE_BENCH)) ) & \
 	( $(call ci_lane,$(CI_LANE_MODEL)) ) & \
-	( $(call ci_lane,$(CI_LANE_BROKEN)) ) & \
 	( $(call ci_lane,$(CI_LANE_FLOW)) ) & \
 	wait; \
 	passed=0; failed=0; \
@@ -136,8 +135,12 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_SUMMARY = grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SKIP) |^SIGNOFF'
 
 .PHONY: signoff signoff-1-0 signoff-1-1 own-checks
+BENCH_EXTRAS = sequencer_bad bench-letterbox resets_random
 signoff:
-	status=0; $(MAKE) signoff-1-0 || status=1; $(MAKE) signoff-1-1 || status=1; exit $$status
+	status=0; $(MAKE) signoff-1-0 || status=1; $(MAKE) signoff-1-1 || status=1; \
+	for target in $(BENCH_EXTRAS); do $(MAKE) $$target > build/$$target.log 2>&1 \
+	    && echo "pass  $$target" || { echo "FAIL  $$target (build/$$target.log)"; status=1; }; done; \
+	exit $$status
 
 signoff-1-0:
 	$(MAKE) synth

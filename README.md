@@ -134,10 +134,13 @@ passed, with every bad-input target failing as it must), and its sign-off
 (`signoff_eco1`) and release run (`release_1_1`), both `SIGNOFF PASS`.
 
 Also closed: the "group 0 next while scan_en is 0" part of the shift
-sequencer check fails on its own broken input (`make sequencer_bad`, in
-CI), and the reset runs pass at RTL from eight random starts and from all
-ones with a power-up clear through the test bypass (`make resets_random`,
-not in CI; specification, Test, Testbench).
+sequencer check fails on its own broken input (`make sequencer_bad`: 5
+errors, all on that check, in the resets run of a copy of the RTL whose
+sequencer keeps its phase; in the CI rehearsal of commit 27fcf0c and in
+`make signoff`), and the reset runs pass at RTL from eight random starts
+and from all ones with a power-up clear through the test bypass
+(`make resets_random`: 18 runs, BENCH PASS each, on the RTL of release
+1.0; in `make signoff`; specification, Test, Testbench).
 
 Open, and known limits:
 
@@ -200,17 +203,20 @@ Test command (what CI runs):
 
     make ci
 
-It runs four lanes side by side: the sign-off bench of release 1.1 with
+It runs three lanes side by side: the sign-off bench of release 1.1 with
 coverage and mutation checks; the design check of 1.0, the check that the
 patched copies are `rtl/` with `eco/eco1.patch`, the model's self-tests
-with the cases regenerated and compared, and the long-header run at
-windows 48 and 64; the runs that must fail on broken inputs
-(`make workload_bad`, `make sequencer_bad`) and the letterbox at settings
-0 and 1 (`make bench-letterbox`); and synthesis and the flow through
-placement, with the checks on the placed design, the floorplan check and
-its failure on broken layouts, the equivalence proof of the placed,
-scan-stitched netlist and the early sign-off. It ends with a line
-`ci: N passed, N failed in S s`. CI11LINE
+with the cases regenerated and compared, the long-header run at windows
+48 and 64, and the workload's failure on a held-back row
+(`make workload_bad`); and synthesis and the flow through placement, with
+the checks on the placed design, the floorplan check and its failure on
+broken layouts, the equivalence proof of the placed, scan-stitched
+netlist and the early sign-off. It ends with a line
+`ci: N passed, N failed in S s`. CI11LINE The sequencer's broken input
+(`make sequencer_bad`), the letterbox at settings 0 and 1
+(`make bench-letterbox`) and the reset runs from random starts
+(`make resets_random`) each build a bench of their own and run in
+`make signoff`; 1.0's bench runs there too, not in CI.
 
 Sign-off from a clean checkout:
 
