@@ -44,7 +44,9 @@ passed.
 The project's own checks ran on the same layout with
 ``make eco1-own-checks``: all ten passed and all eight bad-input targets
 failed their checks as they must (README, Targets and results).
-``make antenna_strict`` was not run on the 1.1 GDS.
+The stricter copy of the antenna deck found 0 markers on the 1.1 GDS
+(``make antenna_strict ANTENNA_GDS=build/eco1/gds/toulon_chip.gds
+ANTENNA_DIR=build/eco1/antenna_strict``, commit c0eda40, 25 minutes).
 
 The hand-off views of the ECO layout were built with ``make eco1-handoff``
 and are not committed: the GDS with seal ring and fill, the abstract LEF,

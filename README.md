@@ -94,7 +94,7 @@ same layout, unless the last column names another run.
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um beside lines over 5 um wide for over 50 um | 0 violations on the GDS | 0 violations | `make tm2_spacing` |
 | Signal layers (the specification: Metal1 to Metal5) | Metal1 to Metal5 | Metal2 to Metal5, 52,885 routed nets | Metal2 to Metal5, 52,941 routed nets | `make check_routed` |
 | DRC (kit deck with density and extra rules), LVS | clean | pass, pass | pass (863 rules with density), pass | `signoff_sixth`; `signoff_eco1` |
-| Antennas | clean | pass; the stricter deck copy found 0 markers on the release GDS | pass | `signoff_sixth`, `release_1_0`; `signoff_eco1` |
+| Antennas | clean | pass; the stricter deck copy found 0 markers on the release GDS | pass; the stricter deck copy found 0 markers on the 1.1 GDS | `signoff_sixth`, `release_1_0`; `signoff_eco1`, `release_1_1` |
 | Frozen parts of 1.0 (ports, pins, pin order, outline, placement, clock tree) | unchanged but the listed cells | n/a | pass: 56 removed gates and 2 added flops, as listed; 0 cells moved, 267 nets rerouted | `signoff_eco1`, `eco1_layout` |
 | Scan shift through all eight chains, bursts of 1 and 3 | no mismatch | 22,767 load and 15,744 unload bits, 0 mismatches | 22,773 load and 15,744 unload bits, 0 mismatches | `make scan_sim`, `scan_shift_release`; `make eco1-own-checks` |
 | Control outputs known after reset (four states) | none unknown | all six output ports known from 167.7 ns on | the same | `make four_state`; `make eco1-own-checks` |
@@ -104,7 +104,7 @@ same layout, unless the last column names another run.
 | Coverage of lines and branches | 90% | 92.5%, 92.5% | 92.8%, 92.7% | `release_1_0`; `signoff_eco1` |
 | Planted fault: the backlog margin dropped | caught | n/a | caught by run drops (case control_write) | `signoff_eco1` |
 | Power at the workload | | 42.55 mW (typical) | 42.51 mW (typical) | `signoff_sixth`; `signoff_eco1` |
-| CI time | about 20 minutes | 24.1 minutes for 9 steps | CI11 | CI rehearsals of dc7965d; CI11RUN |
+| CI time | about 20 minutes | 24.1 minutes for 9 steps | 36.0 minutes for 11 steps, not met: the sign-off bench lane of 1.1 (bench 25 minutes, most of it compiling the bench variants, then coverage and mutants) | CI rehearsals on clean clones of dc7965d; 3f08530 |
 
 ## Closed and open
 
@@ -212,7 +212,9 @@ with the cases regenerated and compared, the long-header run at windows
 the checks on the placed design, the floorplan check and its failure on
 broken layouts, the equivalence proof of the placed, scan-stitched
 netlist and the early sign-off. It ends with a line
-`ci: N passed, N failed in S s`. CI11LINE The sequencer's broken input
+`ci: N passed, N failed in S s` (`ci: 11 passed, 0 failed in 2161 s` on
+this machine for commit 3f08530, with nothing else running; the sign-off
+bench lane is the longest). The sequencer's broken input
 (`make sequencer_bad`), the letterbox at settings 0 and 1
 (`make bench-letterbox`) and the reset runs from random starts
 (`make resets_random`) each build a bench of their own and run in
