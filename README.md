@@ -190,6 +190,9 @@ Open, and known limits:
   while the shift constraints guarantee them from 30 ns.
 - The own checks run under `make signoff`, not in CI, since they need the
   routed layout.
+- CI takes 36.0 minutes (rehearsal of 3f08530), against about 20 asked:
+  the sign-off bench lane of 1.1 spends 25 minutes in its bench check,
+  most of it compiling the bench variants, before coverage and mutants.
 
 ## Use
 
