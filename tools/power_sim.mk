@@ -1,17 +1,17 @@
 # workload activity of the routed netlist for the functional IR drop
 # The netlist runs from X with the kit's cell models and no delays. The
 # bench runs once whole for its verdict, then again with the dump window.
-WORKLOAD_VCD ?= build/ir/func/workload.vcd
-WORKLOAD_RUN ?= +test=workload +seed=1
+WORKLOAD_VCD ?= $(FLOW_BUILD)/ir/func/workload.vcd
+WORKLOAD_RUN ?= $(shell python3 -c 'import json; print([run for run in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"] if run.startswith("+test=workload ")][0])')
 WORKLOAD_FROM_NS ?= 70000
 WORKLOAD_TO_NS ?= 90000
-WORKLOAD_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+WORKLOAD_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 WORKLOAD_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
     $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 WORKLOAD_SIM = $(SIM) sim -f $(dir $(WORKLOAD_VCD))files.f -Itb --timescale 1ns/1ps -DFUNCTIONAL -nospecify \
-    --threads $(THREADS) --seed 1 $(WORKLOAD_RUN) +period_ns=8.333
+    --threads $(THREADS) --seed 1 $(WORKLOAD_RUN) +period_ns=$(CORE_PERIOD)
 
 $(WORKLOAD_VCD): $(FINAL_NETLIST) $(WORKLOAD_BENCH) tests/ir/workload_dump.sv tools/power_sim.mk
 	mkdir -p $(dir $@)

@@ -1,7 +1,7 @@
 # gate-level simulations of the routed netlist
-GATE_DIR ?= build/gate
-SCAN_SIM_DIR ?= build/scan_sim
-SCAN_REPORT ?= build/global_place/scan_chains.rpt
+GATE_DIR ?= $(FLOW_BUILD)/gate
+SCAN_SIM_DIR ?= $(FLOW_BUILD)/scan_sim
+SCAN_REPORT ?= $(FLOW_BUILD)/global_place/scan_chains.rpt
 GATE_SEED ?= 1
 GATE_MODELS = $(GATE_DIR)/models/sg13g2_stdcell.v
 GATE_SIM = $(SIM) sim -DFUNCTIONAL -nospecify -f tb/gate/models.f --threads $(THREADS) --build-threads $(THREADS) --seed $(GATE_SEED)
@@ -18,7 +18,7 @@ GATE_SUMMARY = grep -v '^ *Time: '
 
 four_state: $(FINAL_NETLIST) $(GATE_MODELS) tb/gate/four_state_tb.sv tb/gate/models.f
 	@start=$$(date +%s.%N); \
-	$(GATE_SIM) $(FINAL_NETLIST) tb/gate/four_state_tb.sv --top four_state_tb \
+	$(GATE_SIM) $(FINAL_NETLIST) tb/gate/four_state_tb.sv --top four_state_tb +period_ns=$(CORE_PERIOD) \
 	    > $(GATE_DIR)/four_state.log 2>&1; status=$$?; \
 	$(GATE_SUMMARY) $(GATE_DIR)/four_state.log; \
 	printf 'four_state: %.1f s, exit %d\n' "$$(echo "$$(date +%s.%N) - $$start" | bc)" $$status; \
@@ -27,7 +27,7 @@ four_state: $(FINAL_NETLIST) $(GATE_MODELS) tb/gate/four_state_tb.sv tb/gate/mod
 # spi_miso: its register is clocked by spi_sck alone, which idles here
 four_state_bad: $(FINAL_NETLIST) $(GATE_MODELS) tb/gate/four_state_tb.sv tb/gate/models.f tb/gate/break_reset.py
 	python3 tb/gate/break_reset.py $(FINAL_NETLIST) --port spi_miso --out $(GATE_DIR)/reset_cut.v
-	@$(GATE_SIM) $(GATE_DIR)/reset_cut.v tb/gate/four_state_tb.sv --top four_state_tb \
+	@$(GATE_SIM) $(GATE_DIR)/reset_cut.v tb/gate/four_state_tb.sv --top four_state_tb +period_ns=$(CORE_PERIOD) \
 	    > $(GATE_DIR)/four_state_bad.log 2>&1; status=$$?; \
 	$(GATE_SUMMARY) $(GATE_DIR)/four_state_bad.log; \
 	if [ $$status -ne 0 ] && grep -q 'four_state: FAIL' $(GATE_DIR)/four_state_bad.log \

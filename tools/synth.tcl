@@ -36,7 +36,12 @@ set_keep_registers
 # group gates must stay for the shift stagger.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-read_sdc $::env(SYNTH_SDC)
+# folders that the SDC's links lead to
+set sdc_dirs {}
+foreach folder $::env(SYNTH_SDC_LINKED) {
+    lappend sdc_dirs -read_dir $folder
+}
+read_sdc {*}$sdc_dirs $::env(SYNTH_SDC)
 synthesize -stages $out/stages
 
 # results

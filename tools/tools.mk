@@ -13,7 +13,7 @@ CELL_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 $(SYNTH_NETLIST): tools/synth.tcl tools/cell_counts.awk $(RTL_FILES) $(SDC_FILES)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=constraints/func.sdc SYNTH_SOURCES="$(RTL_FILES)" \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_LINKED="$(filter-out $(abspath $(SDC_DIR)),$(patsubst %/,%,$(sort $(dir $(realpath $(SDC_FILES))))))" SYNTH_SOURCES="$(RTL_FILES)" \
 	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_THREADS=$(THREADS) \
 	    $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -66,8 +66,8 @@ $(PLACED_NETLIST): $(PLACED_DEF) tools/hooks/write_netlist.tcl
 	    || { tail -n 20 $@.log; exit 1; }
 
 # netlist of the routed design, for simulation and the hand-off
-FINAL_DEF ?= build/eco/toulon_chip.def
-FINAL_NETLIST ?= build/final/toulon_chip.v
+FINAL_DEF ?= $(FLOW_BUILD)/eco/toulon_chip.def
+FINAL_NETLIST ?= $(FLOW_BUILD)/final/toulon_chip.v
 .PHONY: final-netlist
 final-netlist: $(FINAL_NETLIST)
 $(FINAL_NETLIST): $(FINAL_DEF) tools/hooks/write_netlist.tcl

@@ -25,7 +25,7 @@ foreach query $queries {
         return $found
     }]
 }
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 foreach query $queries {
     rename ::$query {}
     rename ::checked_$query ::$query
