@@ -5,23 +5,34 @@ THREADS ?= 4
 # the sources that sign-off reads
 DESIGN_FILE ?= design.json
 RTL_FILES := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null),$(sort $(wildcard rtl/*.v)))
-SDC_FILES := $(wildcard constraints/*.sdc)
 
-SYNTH_DIR ?= build/synth
+# The design file also names the functional SDC and the core period. The
+# shift and capture SDCs sit beside the functional one.
+FUNC_SDC := $(or $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["flow"]["sdc"][0])' 2>/dev/null),constraints/func.sdc)
+CORE_PERIOD := $(or $(shell python3 -c 'import json; print([clock["period_ns"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"] if clock["port"] == "core_clk"][0])' 2>/dev/null),8.333)
+SDC_DIR := $(patsubst %/,%,$(dir $(FUNC_SDC)))
+SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc)
+export SDC_DIR
+
+# every stage, check and view of a layout under one folder
+FLOW_BUILD ?= build
+
+SYNTH_DIR ?= $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/toulon_chip.v
 SYNTH_PARAMETERS ?=
 SYNTH_DEFINES ?=
 
-PLACED_DEF ?= build/place/toulon_chip.def
-PLACED_NETLIST ?= build/eq/placed/toulon_chip.v
-CHECKS_DIR ?= build/ci_flow
+PLACED_DEF ?= $(FLOW_BUILD)/place/toulon_chip.def
+PLACED_NETLIST ?= $(FLOW_BUILD)/eq/placed/toulon_chip.v
+CHECKS_DIR ?= $(FLOW_BUILD)/ci_flow
 
-EQ_DIR ?= build/eq
+EQ_DIR ?= $(FLOW_BUILD)/eq
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_CONSTANTS ?=
 
 SIGNOFF_CONFIG = signoff/toulon_chip.toml
 SIGNOFF_CONFIG_ECO1 = signoff/toulon_chip_eco1.toml
+SIGNOFF_CONFIG_133 = signoff/toulon_chip_133.toml
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -29,6 +40,7 @@ include tools/tools.mk
 -include flow/power.mk
 -include tools/power_sim.mk
 -include flow/eco1.mk
+-include flow/grade_133.mk
 -include tests/faults/faults.mk
 
 .PHONY: synth ci ci-bench ci-flow ci-early model-check cases
@@ -130,15 +142,17 @@ ci-early:
 OWN_CHECKS = check_routed four_state scan_sim clock_check hold_share utilization tm2_spacing pad_straps ir_func ir_shift
 OWN_BAD_CHECKS = four_state_bad scan_sim_bad clock_check_bad hold_share_bad utilization_bad tm2_spacing_bad pad_straps_bad ir_bad
 SIGNOFF_OUT ?= build/signoff/toulon_chip
-OWN_CHECKS_DIR ?= build/own_checks
+OWN_CHECKS_DIR ?= $(FLOW_BUILD)/own_checks
 SIGNOFF_OUT_ECO1 ?= build/signoff/toulon_chip_eco1
+SIGNOFF_OUT_133 ?= build/signoff/toulon_chip_133
 SIGNOFF_JOBS ?= 6
 SIGNOFF_SUMMARY = grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SKIP) |^SIGNOFF'
 
-.PHONY: signoff signoff-1-0 signoff-1-1 own-checks
+.PHONY: signoff signoff-1-0 signoff-1-1 signoff-1-2 own-checks release-digests
 BENCH_EXTRAS = sequencer_bad bench-letterbox resets_random
 signoff:
 	status=0; $(MAKE) signoff-1-0 || status=1; $(MAKE) signoff-1-1 || status=1; \
+	$(MAKE) release-digests || status=1; $(MAKE) signoff-1-2 || status=1; \
 	for target in $(BENCH_EXTRAS); do $(MAKE) $$target > build/$$target.log 2>&1 \
 	    && echo "pass  $$target" || { echo "FAIL  $$target (build/$$target.log)"; status=1; }; done; \
 	exit $$status
@@ -155,6 +169,21 @@ signoff-1-1:
 	mkdir -p build; signoff run $(SIGNOFF_CONFIG_ECO1) --out $(SIGNOFF_OUT_ECO1) -j $(SIGNOFF_JOBS) > build/signoff_eco1.log 2>&1; \
 	    status=$$?; $(SIGNOFF_SUMMARY) build/signoff_eco1.log; \
 	    $(MAKE) eco1-own-checks || status=1; exit $$status
+
+# the grade's frozen pinout and outline are compared with release 1.1's layout
+signoff-1-2:
+	$(MAKE) grade-133
+	mkdir -p build; signoff run $(SIGNOFF_CONFIG_133) --out $(SIGNOFF_OUT_133) -j $(SIGNOFF_JOBS) > build/signoff_133.log 2>&1; \
+	    status=$$?; $(SIGNOFF_SUMMARY) build/signoff_133.log; \
+	    $(MAKE) grade-133-own-checks || status=1; exit $$status
+
+# The rebuilt releases must equal the layouts that were signed off, and the
+# shared SDCs the ones they were signed off with. A change to a shared SDC
+# needs the sign-off timing of both releases run again before its digest
+# is updated.
+RELEASE_DIGESTS = runs/release_digests.txt
+release-digests:
+	python3 scripts/release_digests.py $(RELEASE_DIGESTS) --release 1.0 --release 1.1
 
 own-checks:
 	@mkdir -p $(OWN_CHECKS_DIR)

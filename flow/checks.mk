@@ -1,7 +1,7 @@
 # sign-off checks of the routed layout, each with a broken copy that it must fail
-LAYOUT_CHECKS ?= build/checks
-CHECK_DEF ?= build/eco/toulon_chip.def
-CHECK_GDS ?= build/gds/toulon_chip.gds
+LAYOUT_CHECKS ?= $(FLOW_BUILD)/checks
+CHECK_DEF ?= $(FLOW_BUILD)/eco/toulon_chip.def
+CHECK_GDS ?= $(FLOW_BUILD)/gds/toulon_chip.gds
 CHECK_JOBS ?= 4
 CHECK_CELL_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 OPENROAD ?= openroad

@@ -64,7 +64,7 @@ read_sdc $::env(FLOW_SDC)
 # Shift and capture time the scan data pins, which func leaves out. The hold
 # margin of 0.1 ns is what the SRAM inputs need at sign-off.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 source $flow_dir/modes.tcl
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -31,10 +31,11 @@ proc violations {} {
       incr count
     }
   }
-  foreach kind {max min} {
-    if {[worst $kind] < 0.0} {
-      incr count
-    }
+  if {[worst max] < $::eco_setup_target} {
+    incr count
+  }
+  if {[worst min] < 0.0} {
+    incr count
   }
   return $count
 }

@@ -11,7 +11,7 @@ foreach lib $liberty($corner) {
 read_db $::env(FLOW_IN)/$design.odb
 set ::clock_tree_built 1
 set ::timing_view 1
-read_sdc $flow_dir/../constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/${design}_$corner.spef

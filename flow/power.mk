@@ -1,9 +1,9 @@
 # static IR drop per mode at 1.25 times its own load
 IR_THREADS ?= 4
-IR_DEF ?= build/eco/toulon_chip.def
-IR_DIR ?= build/ir
+IR_DEF ?= $(FLOW_BUILD)/eco/toulon_chip.def
+IR_DIR ?= $(FLOW_BUILD)/ir
 WORKLOAD_VCD ?= $(IR_DIR)/func/workload.vcd
-SHIFT_VCD ?= build/scan_sim/shift.vcd
+SHIFT_VCD ?= $(FLOW_BUILD)/scan_sim/shift.vcd
 SHIFT_SCOPE ?=
 IR_INPUTS = scripts/ir_drop.tcl flow/settings.tcl $(SDC_FILES)
 

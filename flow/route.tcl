@@ -15,7 +15,7 @@ report_tns -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
 
 # repair on global routes, setup in func alone, then hold in every mode
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 source $flow_dir/modes.tcl
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -125,8 +125,15 @@ set max_signal_layer Metal5
 # signals route on Metal1 to Metal5 at most (specification, section Power)
 set signal_top_layer Metal5
 
+# modes timed after the clock tree, each in a scene a corner
+set scene_modes {shift capture}
+
+# setup repair behind the clock tree and on global routes
+set setup_repair_options {}
+
 # eco on the routed database: margins of its repair
 set eco_setup_margin 0.3
+set eco_setup_target 0.0
 set eco_hold_margin 0.05
 
 # scan

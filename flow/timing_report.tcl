@@ -12,7 +12,7 @@ foreach lib $liberty($corner) {
 read_db $::env(FLOW_IN)/$design.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $flow_dir/../constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 source $platform_dir/setRC.tcl
 if {$::env(REPORT_PARASITICS) eq "extracted"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -88,6 +88,37 @@ if {$mode ne "shift"} {
     }
     puts $report [format "sram %s clock %s read registers from %s margin %.3f" $name $sram_arrival $earliest \
       [expr {$earliest - $sram_arrival}]]
+  }
+}
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# every sram read path: the data pins' worst setup slack, and how far the
+# registers that take them sit from the pins
+if {$mode ne "shift"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set name [$inst getName]
+    set pins 0
+    set worst ""
+    set farthest 0.0
+    foreach pin [get_pins $name/A_DOUT*] {
+      incr pins
+      set slack [get_property $pin slack_max]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      set pin_box [[$block findITerm [get_full_name $pin]] getBBox]
+      foreach endpoint [get_fanout -from $pin -endpoints_only] {
+        set register [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
+        set box [$register getBBox]
+        set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+        set farthest [expr {max($farthest, $distance / double([$block getDbUnitsPerMicron]))}]
+      }
+    }
+    puts $report [format "sram %s read slack %.3f over %d data pins, registers within %.1f um" $name $worst $pins $farthest]
   }
 }
 close $report

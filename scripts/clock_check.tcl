@@ -31,7 +31,7 @@ foreach lef $lef_files {
 }
 read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
-read_sdc $root/constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 read_spef $spef
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0

@@ -32,7 +32,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # mode constraints with the clock tree built
 set ::clock_tree_built 1
-read_sdc $flow_dir/../constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 
 # The chip's instance in the file is the scope whose own signals carry
 # every port name, unless IR_SCOPE names it.
