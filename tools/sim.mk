@@ -4,12 +4,13 @@ SCAN_SIM_DIR ?= $(FLOW_BUILD)/scan_sim
 SCAN_REPORT ?= $(FLOW_BUILD)/global_place/scan_chains.rpt
 GATE_SEED ?= 1
 GATE_MODELS = $(GATE_DIR)/models/sg13g2_stdcell.v
-GATE_SIM = $(SIM) sim -DFUNCTIONAL -nospecify -f tb/gate/models.f --threads $(THREADS) --build-threads $(THREADS) --seed $(GATE_SEED)
+GATE_SIM = $(SIM) sim -DFUNCTIONAL -nospecify -f $(GATE_DIR)/models.f --threads $(THREADS) --build-threads $(THREADS) --seed $(GATE_SEED)
 GATE_SCRIPTS = tb/gate/netlist.py tb/gate/scan_map.py
 
 # run-time copy of the kit's models, flop outputs delayed
-$(GATE_MODELS): tb/gate/cell_models.py
+$(GATE_MODELS): tb/gate/cell_models.py tb/gate/models.f
 	python3 tb/gate/cell_models.py --out $(GATE_DIR)/models
+	sed 's#^build/gate/#$(GATE_DIR)/#' tb/gate/models.f > $(GATE_DIR)/models.f
 
 # the simulator's own continuation lines are left out of the summaries
 GATE_SUMMARY = grep -v '^ *Time: '
