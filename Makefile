@@ -88,15 +88,17 @@ workload_bad:
 	@echo "workload_bad: failed as it must, on SLICES_PASSED and without a figure"
 
 # continuous integration
-# Three lanes run side by side: the sign-off bench of release 1.1, the model
-# and long-header runs with the design check of 1.0, and the flow with the
-# checks on its placed design. Every step runs, and the closing line counts
-# them. The longer bench runs on broken inputs, the letterbox and the
-# random-start reset runs are in make signoff.
+# Four lanes run side by side: the sign-off bench of the newest RTL at the
+# grade's period, the model and long-header runs with the design checks of
+# the releases, and the flows of release 1.0 and of the grade with the
+# checks on their placed designs. Every step runs, and the closing line
+# counts them. The longer bench runs on broken inputs, the letterbox and
+# the random-start reset runs are in make signoff.
 CI_LANE_BENCH = ci-bench
-CI_LANE_MODEL = ci-design-1-0 eco1-rtl-check model-check bench-windows workload_bad
+CI_LANE_MODEL = ci-design-1-0 ci-design-1-1 eco1-rtl-check model-check bench-windows workload_bad
 CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad $(CI_EQUIVALENCE) ci-early
-CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW)
+CI_LANE_GRADE = ci-grade-flow ci-grade-early
+CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW) $(CI_LANE_GRADE)
 CI_LOGS = build/ci
 CI_FLOW_THREADS ?= 4
 
@@ -112,6 +114,7 @@ ci:
 	( $(call ci_lane,$(CI_LANE_BENCH)) ) & \
 	( $(call ci_lane,$(CI_LANE_MODEL)) ) & \
 	( $(call ci_lane,$(CI_LANE_FLOW)) ) & \
+	( $(call ci_lane,$(CI_LANE_GRADE)) ) & \
 	wait; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -120,62 +123,89 @@ ci:
 	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
-# the bench, coverage and mutants run on release 1.1, whose RTL is the
-# patched copy; 1.0's bench runs in make signoff
+# the bench, coverage and mutants run on the newest RTL, release 1.1's, at
+# the grade's period; the benches of 1.0 and 1.1 at 120 MHz run in make signoff
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG_ECO1) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG_133) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_bench
 
 ci-design-1-0:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff_design_1_0
+
+ci-design-1-1:
+	signoff run $(SIGNOFF_CONFIG_ECO1) --only lock,design --out build/signoff_design_1_1
 
 ci-flow: synth
 	$(MAKE) place
 	$(MAKE) placed-checks
 
+ci-grade-flow:
+	$(MAKE) grade-133-synth
+	$(MAKE) grade-133-place
+	$(MAKE) grade-133-placed-checks
+
+ci-grade-early:
+	signoff run $(SIGNOFF_CONFIG_133) --early $(GRADE_133_DIR)/place/toulon_chip.def --out build/signoff_early_133
+
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff_early
 
 # sign-off: every result rebuilt to the GDS, then the sign-off command and
-# the project's own checks, for release 1.0 and then for its ECO, release
-# 1.1. An own check that fails passes here only while signoff/pending lists
-# it under its own name.
+# the project's own checks, for release 1.0, its ECO release 1.1 and the
+# 133 MHz grade. The layouts are built first, 1.1 on 1.0's, and the three
+# sign-off runs then go side by side with the longer bench runs; make -k
+# lets every part run whatever another does, and each prints its verdict.
+# An own check that fails passes here only while signoff/pending lists it
+# under its own name.
 OWN_CHECKS = check_routed four_state scan_sim clock_check hold_share utilization tm2_spacing pad_straps ir_func ir_shift
 OWN_BAD_CHECKS = four_state_bad scan_sim_bad clock_check_bad hold_share_bad utilization_bad tm2_spacing_bad pad_straps_bad ir_bad
 SIGNOFF_OUT ?= build/signoff/toulon_chip
 OWN_CHECKS_DIR ?= $(FLOW_BUILD)/own_checks
 SIGNOFF_OUT_ECO1 ?= build/signoff/toulon_chip_eco1
 SIGNOFF_OUT_133 ?= build/signoff/toulon_chip_133
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
+SIGNOFF_PARALLEL ?= 4
 SIGNOFF_SUMMARY = grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SKIP) |^SIGNOFF'
 
-.PHONY: signoff signoff-1-0 signoff-1-1 signoff-1-2 own-checks release-digests
+.PHONY: signoff layout-1-0 layout-1-1 layout-1-2 signoff-1-0 signoff-1-1 signoff-1-2 signoff-digests
+.PHONY: bench-extras own-checks release-digests
 BENCH_EXTRAS = sequencer_bad bench-letterbox resets_random
 signoff:
-	status=0; $(MAKE) signoff-1-0 || status=1; $(MAKE) signoff-1-1 || status=1; \
-	$(MAKE) release-digests || status=1; $(MAKE) signoff-1-2 || status=1; \
-	for target in $(BENCH_EXTRAS); do $(MAKE) $$target > build/$$target.log 2>&1 \
-	    && echo "pass  $$target" || { echo "FAIL  $$target (build/$$target.log)"; status=1; }; done; \
-	exit $$status
+	mkdir -p build
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --output-sync=target signoff-1-0 signoff-1-1 signoff-1-2 signoff-digests bench-extras
 
-signoff-1-0:
+layout-1-0:
 	$(MAKE) synth
 	$(MAKE) gds final-netlist route_timing
-	mkdir -p build; signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > build/signoff.log 2>&1; \
+
+layout-1-1: layout-1-0
+	$(MAKE) eco1
+
+layout-1-2:
+	$(MAKE) grade-133
+
+signoff-1-0: layout-1-0
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > build/signoff.log 2>&1; \
 	    status=$$?; $(SIGNOFF_SUMMARY) build/signoff.log; \
 	    $(MAKE) own-checks || status=1; exit $$status
 
-signoff-1-1:
-	$(MAKE) eco1
-	mkdir -p build; signoff run $(SIGNOFF_CONFIG_ECO1) --out $(SIGNOFF_OUT_ECO1) -j $(SIGNOFF_JOBS) > build/signoff_eco1.log 2>&1; \
+signoff-1-1: layout-1-1
+	signoff run $(SIGNOFF_CONFIG_ECO1) --out $(SIGNOFF_OUT_ECO1) -j $(SIGNOFF_JOBS) > build/signoff_eco1.log 2>&1; \
 	    status=$$?; $(SIGNOFF_SUMMARY) build/signoff_eco1.log; \
 	    $(MAKE) eco1-own-checks || status=1; exit $$status
 
 # the grade's frozen pinout and outline are compared with release 1.1's layout
-signoff-1-2:
-	$(MAKE) grade-133
-	mkdir -p build; signoff run $(SIGNOFF_CONFIG_133) --out $(SIGNOFF_OUT_133) -j $(SIGNOFF_JOBS) > build/signoff_133.log 2>&1; \
+signoff-1-2: layout-1-2 layout-1-1
+	signoff run $(SIGNOFF_CONFIG_133) --out $(SIGNOFF_OUT_133) -j $(SIGNOFF_JOBS) > build/signoff_133.log 2>&1; \
 	    status=$$?; $(SIGNOFF_SUMMARY) build/signoff_133.log; \
 	    $(MAKE) grade-133-own-checks || status=1; exit $$status
+
+signoff-digests: layout-1-0 layout-1-1
+	$(MAKE) release-digests
+
+bench-extras:
+	@status=0; for target in $(BENCH_EXTRAS); do $(MAKE) $$target > build/$$target.log 2>&1 \
+	    && echo "pass  $$target" || { echo "FAIL  $$target (build/$$target.log)"; status=1; }; done; \
+	exit $$status
 
 # The rebuilt releases must equal the layouts that were signed off, and the
 # shared SDCs the ones they were signed off with. A change to a shared SDC

@@ -13,3 +13,11 @@ grade-133:
 # any target of the flow or the checks for the grade, as grade-133-TARGET
 grade-133-%:
 	$(MAKE) $* $(GRADE_133)
+
+# picture of the grade's routed layout
+.PHONY: grade-133-picture
+grade-133-picture: doc/layout_133.png
+doc/layout_133.png: $(GRADE_133_DIR)/eco/toulon_chip.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_RESOLUTION=3.6 \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(GRADE_133_DIR)/eco/picture.log 2>&1 \
+	    || { tail -n 20 $(GRADE_133_DIR)/eco/picture.log; exit 1; }
