@@ -48,16 +48,22 @@ include tools/tools.mk
 synth: $(SYNTH_NETLIST)
 
 # reference model: the checker's and the model's self-tests, and the cases
-# regenerated apart, which must equal the committed ones
+# regenerated apart, which must equal the committed ones, also those timed
+# for the grade
 model-check:
 	python3 -m model.check --selftest
 	python3 -m model.selftest
 	rm -rf build/cases_regenerated
 	python3 -m model.make_cases --root build/cases_regenerated > build/make_cases.log
 	diff -r build/cases_regenerated tests/cases
+	rm -rf build/cases_133_regenerated
+	python3 -m model.make_cases --period-ns 7.5 --root build/cases_133_regenerated > build/make_cases_133.log
+	diff -r build/cases_133_regenerated tests/cases_133
 
+# the cases, and their versions timed for the 133 MHz grade
 cases:
 	python3 -m model.make_cases
+	python3 -m model.make_cases --period-ns 7.5 --root tests/cases_133
 
 # long header codes at the other ends of the bit window's range
 .PHONY: bench-windows

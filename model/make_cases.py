@@ -1487,16 +1487,32 @@ def cheap_mbs(size, skips):
 # the tested slices run from macroblock 3,345 of a 1280x720 picture (R = 255)
 LAST_SLICE = 3600 - 255
 
-# Picture 1 of these cases ends about SLICE_START ns after the first beat (226 us measured
-# with the probe). The spread packet is then committed about 30 us into the slice and its
-# burst lands 15 us later, the multiplex packet ahead is committed 15 us into it, and the
-# margin write falls 10 us into the first slice of control_write, whose held packets wait
-# until 15 us after the second has started.
-SLICE_START = 224000
-SPREAD_HOLD = SLICE_START - 40000
-MULTIPLEX_HOLD = SLICE_START - 45000
-MARGIN_WRITE = SLICE_START + 13000
-SECOND_SLICE = SLICE_START + 90000
+# Picture 1 of these cases ends about SLICE_START ns after the first beat, 226 us at a core
+# period of 8.333 ns and 206 us at 7.5 ns as measured with the probe. The spread packet is
+# then committed about 30 us into the slice and its burst lands 15 us later, the multiplex
+# packet ahead is committed 15 us into it, and the margin write falls 10 us into the first
+# slice of control_write, whose held packets wait until 15 us after the second has started.
+# The 800 P_Skip of picture 1 take most of that time in core cycles, so the holds follow the
+# period, and only periods with a measured start are accepted.
+SLICE_STARTS = {8.333: 224000, 7.5: 204000}
+
+
+def set_period(period_ns):
+    global PERIOD_NS, SLICE_START, SPREAD_HOLD, MULTIPLEX_HOLD, MARGIN_WRITE, SECOND_SLICE
+    PERIOD_NS = period_ns
+    SLICE_START = SLICE_STARTS[period_ns]
+    SPREAD_HOLD = SLICE_START - 40000
+    MULTIPLEX_HOLD = SLICE_START - 45000
+    MARGIN_WRITE = SLICE_START + 13000
+    SECOND_SLICE = SLICE_START + 90000
+
+
+def cycles(time_ns, places=0):
+    """A time in core cycles at the period of the cases, for their notes."""
+    return '{:,}'.format(int(round(time_ns / PERIOD_NS, -places)))
+
+
+set_period(8.333)
 
 
 def backlog_start(builder):
@@ -1660,7 +1676,8 @@ def case_margin_limit():
         builder = Builder('margin_limit', 143, 'a 1280x720 slice from macroblock 17 (R = 3,583) '
                           'in the layout of recoded_long, started with 64 words held, the limit '
                           'of backlog_margin 1, and re-encoded while a byte clock of one video '
-                          'packet every 8,820 core cycles brings four packets more')
+                          'packet every %s core cycles brings four packets more'
+                          % cycles(VIDEO_INTERVAL_NS))
         sps = gen.Sps(sps_id=0, width_mbs=80, height_mbs=45, level_idc=31, crop=(0, 0, 0, 0))
         pps = gen.Pps(0, sps, pic_init_qp=26)
         start(builder)
@@ -1683,7 +1700,7 @@ def case_margin_limit():
     builder = fitted_padding(build, 64, 64, range(0, 200))
     builder.notes.append('slice 0 is 230 P_Skip that hold the parser while the first three '
                          'packets of picture 2 arrive in a burst; the bench then slows the byte '
-                         'clock to one packet every 8,820 core cycles')
+                         'clock to one packet every %s core cycles' % cycles(VIDEO_INTERVAL_NS))
     builder.notes.append('picture 2 has no macroblocks 0 to 16 and ends at macroblock 959; a '
                          'filler NAL unit runs to the end of its eighth packet')
     builder.registers[REG_CONTROL] = 0x1003
@@ -1704,17 +1721,18 @@ def letterbox_mbs(content, width, height, top, bottom, coded_every):
 def case_letterbox():
     builder = Builder('letterbox', 144, 'three 1280x720 P pictures letterboxed to 2.35:1, each '
                       'one slice with 6 rows of P_Skip above and 5 below the active rows, video '
-                      'packets in bursts at least 8,820 core cycles apart')
+                      'packets in bursts at least %s core cycles apart' % cycles(VIDEO_INTERVAL_NS))
     builder.notes.append('nothing is dropped and no macroblock changes (RATE_RATIO 256, both '
                          'levels at their maximum), so the output holds whichever slices the chip '
                          'passes; SLICES_PASSED is measured, not checked')
     builder.notes.append('one active macroblock in 30 is a coded P_L0_16x16 with residual; a '
                          'picture of about 17 packets takes up to about 171,000 cycles to '
                          're-encode, longer than its packets take to arrive, so the bench holds '
-                         'the last packet of each picture until 185,000 cycles (1,542 us) after '
+                         'the last packet of each picture until %s cycles (%s us) after '
                          'its first and starts the next picture 73.5 us later; the parser then '
                          'waits for the last packet as it would in a stream of the specified '
-                         'rate, whose pictures bring far more packets')
+                         'rate, whose pictures bring far more packets'
+                         % (cycles(PICTURE_HOLD, 3), '{:,}'.format(PICTURE_HOLD // 1000)))
     sps = gen.Sps(sps_id=0, width_mbs=80, height_mbs=45, level_idc=31, crop=(0, 0, 0, 0))
     pps = gen.Pps(0, sps, pic_init_qp=28)
     content = builder.content(level=3.0, field=(5, -2))
@@ -1840,14 +1858,23 @@ def same_either_way(beats, config, result, timed_registers):
 def main(argv=None):
     parser = argparse.ArgumentParser(prog='python3 -m model.make_cases')
     parser.add_argument('names', nargs='*', help='cases to write (default: all)')
-    parser.add_argument('--root', default=ROOT)
+    parser.add_argument('--root', help='where the cases go (default: tests/cases, at the '
+                        'default period only)')
+    parser.add_argument('--period-ns', type=float, default=8.333,
+                        help='core period that the hold times of the backlog cases are set for '
+                        '(%s)' % ', '.join('%g' % period for period in SLICE_STARTS))
     parser.add_argument('--bad', action='store_true',
                         help='write the named broken inputs (%s)' % ', '.join(BAD_CASES))
     args = parser.parse_args(argv)
+    if args.period_ns not in SLICE_STARTS:
+        parser.error('no slice start measured at %g ns' % args.period_ns)
+    if args.root is None and args.period_ns != 8.333:
+        parser.error('cases for another period need a --root of their own')
+    set_period(args.period_ns)
     table = BAD_CASES if args.bad else CASES
     for name in args.names or table:
         builder = table[name]()
-        directory = os.path.join(args.root, name)
+        directory = os.path.join(args.root or ROOT, name)
         beats = builder.write(directory)
         result = expected_outputs(directory, beats, builder.registers, builder.backlog_passes,
                                   builder.timed_registers, builder.overflow_packets)

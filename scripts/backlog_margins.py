@@ -1,6 +1,7 @@
 """Figures of the backlog margin settings (specification, Backlog pass-through).
 
     python3 scripts/backlog_margins.py
+    python3 scripts/backlog_margins.py --grade-133   (the 133 MHz grade's clock)
 """
 import math
 import sys
@@ -17,6 +18,7 @@ CHEAP_BITS = 5
 DENSEST = 130683 / 3599
 DENSEST_FIXED = 98 + 43
 OLD_INTERVAL = 9024
+OLD_BURST = 1200
 INTERVAL = 8820
 TOP = 4352
 WINDOW = 240000
@@ -136,8 +138,8 @@ def spans(values):
 
 def method_check():
     bound = one_a_row(3600)
-    old = t_max(3600, OLD_INTERVAL, 0, BURST)
-    first = next(r for r in range(1, TOP) if one_a_row(r) >= t_max(r, OLD_INTERVAL, 0, BURST))
+    old = t_max(3600, OLD_INTERVAL, 0, OLD_BURST)
+    first = next(r for r in range(1, TOP) if one_a_row(r) >= t_max(r, OLD_INTERVAL, 0, OLD_BURST))
     print('method check, release 1.0 count (one converted row start a row) at 9,024 cycles in bursts')
     print('  R = 3,600: %d against T_max %d' % (bound, old))
     print('  first R with the count over T_max: %d' % first)
@@ -323,6 +325,10 @@ def ranges(counts):
 
 
 def main():
+    # the grade's clock: the same rule in time, counted in its cycles
+    global CLOCK, BURST, INTERVAL, WINDOW
+    if '--grade-133' in sys.argv[1:]:
+        CLOCK, BURST, INTERVAL, WINDOW = 4e8 / 3, 1333, 9800, 266667
     if not interval():
         print('the interval taken is longer than the stream gives')
         return 1
