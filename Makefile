@@ -73,12 +73,16 @@ bench-windows:
 	        tb/run.sh '+test=long_headers +seed=6' || exit 1; \
 	done
 
-# Letterboxed 1280x720 pictures at backlog_margin 0 and 1: SLICES_PASSED is
-# a measurement, too long a run for the sign-off bench
+# Letterboxed 1280x720 pictures at backlog_margin 0 and 1, at 120 MHz and at
+# the grade's 133 MHz: SLICES_PASSED is a measurement, too long a run for the
+# sign-off bench
 .PHONY: bench-letterbox
 bench-letterbox:
 	DESIGN=eco/toulon_chip_eco1.json OUT=build/bench_letterbox tb/run.sh '+test=letterbox +seed=13 +release=1.1'
 	grep -h '^letterbox: ' build/bench_letterbox/run.*.log
+	DESIGN=grade/toulon_chip_133.json OUT=build/bench_letterbox_133 \
+	    tb/run.sh '+test=letterbox +seed=13 +release=1.1 +cases_root=tests/cases_133/ +period_ns=7.5'
+	grep -h '^letterbox: ' build/bench_letterbox_133/run.*.log
 
 # The workload figure counts only for a re-encoded row. A broken input, the
 # workload held behind an all-skip picture so that its slice is passed, must

@@ -459,8 +459,8 @@ dict for {rail volts} $rail_volts {
 # solved drop scaled by 1.25 exactly.
 set status 0
 set lines {}
-lappend lines [format "mode %s, activity %s at scope %s, typical corner at %.2f V" \
-  $mode $activity_file $scope $supply_volts]
+lappend lines [format "mode %s, core_clk %.3f ns, activity %s at scope %s, typical corner at %.2f V" \
+  $mode [get_property [get_clocks core_clk] period] $activity_file $scope $supply_volts]
 lappend lines [format "power %.2f mW, pads %.2f mW of it" [expr {1e3 * $total_watts}] [expr {1e3 * $pad_watts}]]
 lappend lines $coverage
 set drawn [expr {$total_watts / $supply_volts}]
