@@ -848,3 +848,142 @@ row says otherwise.
      - minor
      - fixed in the text: integration guide, Input timing and backlog
        margin, and its limitations
+
+Review of the plan for the 133 MHz grade (release 1.2)
+------------------------------------------------------
+
+The plan for a faster grade, drawn at 140 MHz (7.142 ns) with its own
+limits file, was reviewed twice against the requirements and the released
+project, and both reviews worked the budgets at the new period. Their
+findings overlap and are merged here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A 512-word SRAM read cannot close at 7.142 ns. At the slow corner
+       and one flop's load, clock to A_DOUT is 6.47 ns (512x64) and
+       6.44 ns (512x32). With the 5% late derate, the scan flop's 0.31 ns
+       setup and 0.25 ns of uncertainty the read needs 7.35 ns, a slack of
+       -0.21 ns before any wire or clock offset. The plan's 6.56 ns was
+       read in the 64 fF column and left out the derate. The ceiling is
+       about 136 MHz, and the vector rows cannot take a second read
+       cycle, since a row read must reach the re-derived vector within 5
+       cycles.
+     - serious
+     - The plan moved the grade to 133 MHz (7.5 ns), where the read
+       keeps about 0.15 ns. Read flops stay at the macro pins, and no
+       SRAM clock pin arrives later than its read flops at either
+       corner. A planned SRAM clock advance is written in the clock
+       script, inside the 0.6 ns skew limit, and its cost on the SRAM
+       inputs is stated (A_MEN setup 0.46 to 0.97 ns, with the enable
+       of u_es_in through the arbitration of its FIFO).
+     - sign-off slack of every SRAM read path at the slow corner in
+       ``runs/signoff_133.rst``; clock check of the grade's layout
+       (``make grade-133-own-checks``, clock_check)
+   * - F2
+     - The grade would be simulated at 120 MHz. The sign-off bench passes
+       no period, so the bench keeps its 8.333 ns default,
+       ``leave_test_mode`` sets 8.333 ns back, and the power simulation
+       is given 8.333 ns, so power and IR activity would be figures of
+       120 MHz. Run at 7.142 ns, the spread-then-burst overflow case,
+       timed in nanoseconds, no longer overflows. Its slice starts about
+       29 us earlier, and the burst lands when about 90% of the held
+       words have been read.
+     - serious
+     - The design file of the grade passes ``+period_ns=7.5`` to every
+       run, and ``leave_test_mode`` restores the period that it was
+       given. Cases timed in nanoseconds get versions timed for the
+       grade, chosen by its design file.
+     - every bench log of the grade shows core_clk 7.500 ns, and the
+       spread-then-burst overflow case overflows at 7.5 ns (bench of
+       ``grade/toulon_chip_133.json``, with the cases timed for the
+       grade)
+   * - F3
+     - No release digest exists. Digests taken from a first rebuild
+       prove nothing about the signed-off layouts, and an SDC edit can
+       change sign-off without moving a DEF.
+     - serious
+     - The release commits (392c269 for 1.0, bd6b84a for 1.1) are rebuilt
+       on clean clones and their figures compared with the release
+       records (1.0 setup +0.5652 ns and hold +0.11664 ns, 1.1 setup
+       +0.54605 ns). The digests of netlist, routed DEF and GDS are
+       committed with the tool versions and the thread count, and make
+       compares each rebuild with them. A change to a shared SDC runs
+       the sign-off timing of 1.0 and 1.1 again.
+     - ``runs/release_rebuild.rst`` with the committed digests;
+       ``make release-digests``, seen failing once on a changed flow
+       setting
+   * - F4
+     - The period and SDC of release 1.0 are read by fixed path in
+       synthesis (``SYNTH_SDC``), the clock and IR checks, the power
+       simulation, the hand-off SDC, the four-state bench
+       (``CORE_PERIOD``) and the bench runner. A grade SDC in
+       ``constraints/`` would join the SDC list of 1.0 and rebuild 1.0,
+       and one in a folder of its own would lose the shift and capture
+       SDCs that ``modes.tcl`` finds beside it.
+     - serious
+     - One variable of the grade names its SDC, its period and its design
+       file for every target. The grade's SDC is kept out of the list of
+       1.0, and the test modes still load beside it.
+     - the grade's hand-off SDC, IR log and four-state log show 7.5 ns,
+       and the digests of 1.0 are unchanged at HEAD
+   * - F5
+     - Scan and shift timing are not inherited by a new layout. A
+       re-placement of release 1.0 left the shift path from rst_n
+       through the reset bypass at -0.459 ns (``runs/groups_eco.rst``),
+       mended only by the multi-mode repair after routing, and added
+       flops move the group counts (group 0 holds 1,968 scanned flops
+       against a ceiling of 2,087).
+     - serious
+     - The grade closes shift and capture again in the multi-mode repair
+       after routing, and runs the group, chain and scan simulation
+       checks on its own netlist.
+     - the project's own checks on the grade's layout
+       (``make grade-133-own-checks``: check_routed, scan_sim,
+       four_state, clock_check and the rest)
+   * - F6
+     - The arrival rule is stated in 120 MHz cycles (8,820 a video
+       packet, 1,200 for 10 us, 240,000 for 2 ms), which a reader of the
+       grade would take for its own cycles.
+     - minor
+     - The specification restates the rule at 133 MHz (9,800, 1,333 and
+       266,667 cycles) and derives why the backlog term, which counts
+       packets per 256 macroblocks, keeps more margin at the faster
+       clock.
+     - specification, 133 MHz grade, Arrival rule at 133 MHz
+   * - F7
+     - The open-items rule lets a row with the key ``*`` cover any
+       configuration, the releases included, so a miss of the grade
+       could stand open under it.
+     - minor
+     - None needed. Own checks of the project stand under keys without a
+       colon, which a row such as ``toulon_chip_133:*`` does not cover,
+       and every release run admits nothing open.
+     - own checks listed under keys without a colon in
+       ``signoff/pending``; the grade's release run with nothing open
+   * - F8
+     - The output pads take 4.9 to 5.1 ns into 10 pF in the routed
+       layouts, not the 4.3 ns of row R15, which is the Liberty table at
+       a sharp input edge without the derate. At 7.5 ns the TS output
+       window is 22.5 ns against the 15 ns budget.
+     - minor
+     - None needed. Data and forwarded clock leave through the same pad
+       type, and the window holds with about 6.4 ns of setup slack on
+       paper.
+     - specification, 133 MHz grade, TS output window; sign-off timing
+       of the TS output ports in func at both corners
+
+The reviews also found these holding at 7.5 ns: SRAM writes (A_DIN setup
+below 0 ns), the reads of the 256x48 macros (over 1 ns left), the TS output
+hold, the crossings and irq, whose bounds follow the core period, the TS
+input and SPI budgets, hold at the fast corner, the shift and capture
+periods, power and IR drop at the higher clock, and the limits file of the
+grade, in which only the two functional periods differ from those of
+toulon_chip, both tighter.

@@ -237,6 +237,7 @@ within 1,200 cycles (10 us) of its sync byte (188 bytes take 7 us at
 27 MHz). Any other byte timing up to 27 MHz is allowed as well, but then a
 packet may stay open for any time. Packets of other PIDs do not enter
 u_es_in. The interface document states this rule for the TS input.
+Section 133 MHz grade restates it in cycles of the grade.
 
 The derivation uses the figures below. Cycles are core cycles measured on
 the RTL, per macroblock from one commit of its output vectors to the next,
@@ -681,6 +682,9 @@ Clocks and modes
      - 40 ns
      - edges {1 2 9}, {3 4 11}, {5 6 13}, {7 8 15} of core_clk
 
+The grade of release 1.2 runs core_clk at 7.5 ns (133 MHz) in func and
+the ts_out clocks at 30 ns (section 133 MHz grade).
+
 Modes are func (test_mode 0, scan_en 0), shift (test_mode 1, scan_en 1)
 and capture (test_mode 1, scan_en 0). Each has its own SDC.
 
@@ -1015,3 +1019,505 @@ release      change
              the group-1 clock, scanned in chains 2 and 3; setting 0 is the
              behaviour of 1.0.
 ===========  ==============================================================
+
+133 MHz grade (release 1.2)
+---------------------------
+
+Release 1.2 is a faster grade of the chip. Its core clock runs at 7.5 ns
+(133 MHz) in func. The function is that of release 1.1, CONTROL[13:12]
+included, and the pinout, the pad ring, the outline, the test clocks, the
+port budgets in nanoseconds and every target of this specification stay as
+they are. A board that runs release 1.1 at 120 MHz takes the grade
+unchanged.
+
+The grade is a new layout from synthesis to GDS, not an ECO. Its design
+file ``grade/toulon_chip_133.json`` names the RTL of release 1.1, the
+grade's functional SDC and the core period, and every stage, check, view
+and bench run of the grade takes them from there (``make grade-133`` for
+the layout, ``make grade-133-TARGET`` for any other target). The functional
+SDC of the grade differs from that of release 1.0 only in core_period, and
+the shift and capture SDCs are shared. Its limits are those of toulon_chip
+with core_clk at 7.5 ns and the ts_out clocks at 30 ns in func
+(``signoff/toulon_chip_133.limits.toml``).
+
+The budgets below are derived on paper from the Liberty tables of the PDK
+and the records of releases 1.0 and 1.1. Slack, power and IR drop of the
+layout of the grade are given in its sign-off record (run signoff_133,
+``runs/signoff_133.rst``).
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Clock
+     - Period
+     - Notes
+   * - core_clk
+     - 7.5 ns func
+     - 10 ns in shift and 40 ns in capture, as in release 1.0
+   * - ts_out_launch
+     - 30 ns
+     - edges {1 2 9} of core_clk, high for 3.75 ns
+   * - ts_out_clk
+     - 30 ns (33.3 MHz)
+     - edges {7 11 15} of core_clk, so it rises 22.5 ns after the launch
+       edge and stays high for 15 ns
+   * - ts_in_clk
+     - 37.037 ns
+     - unchanged
+   * - spi_sck
+     - 50 ns
+     - unchanged
+   * - scan_grp0 to scan_grp3
+     - 40 ns
+     - shift only, unchanged
+
+The uncertainty (250 ps setup, 50 ps hold) and the 5% derate of
+``constraints/common.sdc`` apply to every clock as before.
+
+SRAM reads
+~~~~~~~~~~
+
+The read from an SRAM's clock pin into the scan flop (sg13g2_sdfrbpq_1)
+that registers its output sets the ceiling of the grade. The table takes
+the kit's Liberty figures at a clock slew of 0.11 ns and a load of 5.1 fF,
+which is one flop's 2.6 fF D pin and a short wire. Clock to output is the
+cell_rise table from A_CLK to A_DOUT in
+RM_IHPSG13_1P_<size>_c2_bm_bist_slow_1p08V_125C and _fast_1p32V_m55C.
+The flop's setup is the setup_rising table of its D pin in
+sg13g2_stdcell_slow_1p08V_125C and sg13g2_stdcell_fast_1p32V_m40C. The
+late derate and the setup uncertainty are those of common.sdc.
+
+.. list-table:: Read budget at 7.5 ns (ns)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Figure
+     - 512x64 slow
+     - 512x32 slow
+     - 256x48 slow
+     - 512x64 fast
+     - 512x32 fast
+     - 256x48 fast
+   * - Clock to A_DOUT
+     - 6.47
+     - 6.43
+     - 5.31
+     - 2.38
+     - 2.37
+     - 1.95
+   * - With the 5% late derate
+     - 6.79
+     - 6.75
+     - 5.58
+     - 2.50
+     - 2.49
+     - 2.05
+   * - Setup of the read flop
+     - 0.31
+     - 0.31
+     - 0.31
+     - 0.12
+     - 0.12
+     - 0.12
+   * - Setup uncertainty
+     - 0.25
+     - 0.25
+     - 0.25
+     - 0.25
+     - 0.25
+     - 0.25
+   * - Read needs
+     - 7.35
+     - 7.31
+     - 6.14
+     - 2.87
+     - 2.86
+     - 2.42
+   * - Left for wire and clock offset
+     - 0.15
+     - 0.19
+     - 1.36
+     - 4.63
+     - 4.64
+     - 5.08
+
+The 0.15 ns left on the 512x64 macros (u_es_in, u_out_buf) must cover the
+wire from A_DOUT to the flop and the derate on the two clock branches below
+their common point. A load of 34 fF in place of 5.1 fF alone costs 0.07 ns
+at the slow corner (the same table). The layout therefore keeps two rules
+of release 1.0, now with far less room:
+
+- Every SRAM read-data flop is placed at its macro's pins. In the grade's
+  layout the read registers of the 512-word macros lie within 34 um of
+  them. The data of u_nnz_in, a 256x48 macro with 1.36 ns to spare, also
+  reaches registers of the syntax decoder up to 476 um away
+  (``runs/grade_133_layout.rst``).
+- No SRAM clock pin arrives later than the earliest of its read flops, at
+  either corner. The clock check (``make clock_check``) holds every SRAM to
+  a margin of 0 ns or more. Release 1.0 kept 0.046 ns at the slow corner
+  and 0.027 ns at the fast corner on u_mv_in (integration guide,
+  Limitations and open items).
+
+The 512x64 read needs 7.35 ns, a ceiling of about 136 MHz, and the grade is
+set at 133 MHz to keep 0.15 ns of it. At 7.142 ns (140 MHz) the same read
+misses by 0.21 ns before any wire. A faster grade would need two-cycle
+SRAM reads, which the vector rows cannot take, because a row read must
+reach the re-derived vector within 5 cycles (section Pipeline).
+
+SRAM inputs
+~~~~~~~~~~~
+
+Address, data and controls reach the SRAMs from ordinary core flops. The
+setup figures are the setup_rising tables of the slow SRAM libraries,
+which are the same in all three macros except for A_DIN. The last column
+is what 7.5 ns leaves after the uncertainty and the largest setup in the
+table, for the launching flop, the logic and the wire, before the 5%
+derate.
+
+.. list-table:: SRAM input setup at the slow corner (ns)
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - Pin
+     - Setup at 0.11 ns on both pins, rise and fall
+     - Largest in the table
+     - Left at 7.5 ns
+   * - A_ADDR
+     - -0.73 and -0.60
+     - -0.07
+     - 7.32
+   * - A_DIN
+     - -0.87 and -0.77 (512x64), -0.73 and -0.68 (512x32), -0.91 and
+       -0.86 (256x48)
+     - -0.22 (512x32)
+     - 7.47
+   * - A_WEN
+     - 0.31 and 0.44
+     - 0.97
+     - 6.28
+   * - A_REN
+     - -0.07 and 0.12
+     - 0.65
+     - 6.60
+   * - A_MEN
+     - 0.32 and 0.45
+     - 0.97
+     - 6.28
+
+A_MEN setup grows from 0.46 to 0.97 ns over the data slews of the table
+when the clock edge is sharp. A_BM and A_DLY are tied and have no path.
+
+A_MEN of u_es_in is the OR of the write request of the FIFO writer and the
+grant of its reader, and the grant waits on the write request because
+writes come first (``es_fifo_writer``, ``es_fifo_reader``). The pin
+therefore sees the writer's accept and its room compare (a 10-bit
+difference of positions against 512) and then the reader's grant in series,
+and A_ADDR, A_WEN and A_REN of u_es_in hang on the same request. A_MEN and
+A_WEN carry the largest setup of the SRAM inputs, and on u_es_in they also
+carry this arbitration. At the slow corner the A_MEN path has 6.28 ns, or
+5.98 ns of table delay after the derate, from the launching flop to the
+macro at the west edge.
+
+An SRAM clock may be advanced ahead of its read flops to give the read
+more room. The advance is written in the clock script and stays inside the
+0.6 ns skew limit, which the clock check applies to SRAM clock pins too.
+An advance of a ns gives the read a ns and takes a ns from every input
+path of the table. It also eases the data-input hold of the macro (0.85
+to 1.02 ns at 0.11 ns slews in the slow tables, met with delay cells as in
+release 1.0) by a ns. At the full 0.6 ns the A_MEN path of u_es_in keeps
+5.68 ns, or 5.41 ns of table delay.
+
+Logic paths
+~~~~~~~~~~~
+
+The worst path of release 1.1, nal_parser sps_index to backlog, has
++0.546 ns at 8.333 ns (``runs/eco1_layout.rst``). At 7.5 ns it would
+have -0.287 ns, and every path of release 1.1 with less than +0.833 ns
+fails at 7.5 ns unless synthesis and placement at 7.5 ns
+shorten it. Paths are first cut by synthesis and placement at the new
+period. An RTL change is made only where a placed path's own logic exceeds
+the period, and it names that path and its report. Such a change is a
+patch on the RTL of release 1.1 with its patched copies and a design file
+of its own, as for release 1.1, and keeps the function of release 1.1. A
+change to the backlog test must keep the test of section Backlog
+pass-through, with W taken one cycle earlier.
+
+Added stages may raise the cycles per macroblock within the limit of 400.
+Real time at 133 MHz needs one macroblock per 1,234 cycles. A 1,850-byte
+row takes 9,136 core cycles to arrive at 27 MHz, so the input alone bounds
+the workload's row to about 114 cycles per macroblock, against the 213 that
+release 1.1 takes.
+
+TS output window
+~~~~~~~~~~~~~~~~
+
+The output registers launch on ts_out_launch, and ts_out_clk rises three
+core periods later, which is 22.5 ns in the grade. The next change follows
+that rise by one core period, 7.5 ns. Data and forwarded clock both leave
+through sg13g2_IOPadOut16mA into 10 pF. Its cell_rise from c2p to pad at
+10 pF is 4.24 to 4.37 ns at the slow corner for input slews up to 0.33 ns
+and 4.84 ns at 1.26 ns, and 1.81 to 1.94 ns at the fast corner. Its
+cell_fall is 4.05 to 4.06 ns at the slow corner
+(sg13g2_io_slow_1p08V_3p0V_125C and sg13g2_io_fast_1p32V_3p6V_m40C). With
+the late derate and the slow edges that the long wires to the pad ring
+give, earlier routed layouts took 4.91 ns in the pad of ts_out_data[5]
+(``runs/routed_first.rst``) and 5.10 ns in that of ts_out_clk
+(``runs/shift_group_strobe.rst``) at the slow corner.
+
+The two pads largely cancel, so the window is set by the core periods.
+Against release 1.0 the grade loses 2.5 ns of setup window and 0.833 ns of
+hold window, and the slacks move by the same amounts.
+
+.. list-table:: TS output at 7.5 ns
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0 at 8.333 ns
+     - Grade at 7.5 ns
+   * - Launch edge to the rise of ts_out_clk
+     - 25 ns
+     - 22.5 ns
+   * - Board output delay
+     - 15 ns
+     - 15 ns
+   * - Setup uncertainty
+     - 0.25 ns
+     - 0.25 ns
+   * - Left for the paths' difference
+     - 9.75 ns
+     - 7.25 ns
+   * - Setup slack, slow and fast
+     - +8.94 and +9.41 ns, measured
+     - about +6.44 and +6.91 ns
+   * - Rise of ts_out_clk to the next change
+     - 8.333 ns
+     - 7.5 ns
+   * - Hold slack, slow and fast
+     - +6.98 and +7.52 ns, measured
+     - about +6.15 and +6.69 ns
+
+The measured figures of release 1.0 are those of the integration guide
+(Board timing). The window holds at 30 ns with more than 6 ns to spare.
+
+Other ports, crossings and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Paths on ts_in_clk and spi_sck keep their budgets, since the core period
+does not enter them. The crossings and the asynchronous ports are bounded
+by core_period, so their bounds follow it to 7.5 ns in func and stay at
+10 ns in shift and 40 ns in capture. Slacks of release 1.0 are from the
+integration guide (Board timing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - Path
+     - Bound in func
+     - Release 1.0
+     - Grade on paper
+   * - TS input on ts_in_clk
+     - 16 ns input delay of 37.037 ns
+     - +14.73 ns
+     - unchanged
+   * - spi_mosi, spi_cs_n and spi_miso on spi_sck
+     - 20 ns input and 25 ns output delay of 50 ns
+     - +22.90 and +15.67 ns
+     - unchanged
+   * - Release of the SPI shift logic by the fall of spi_cs_n
+     - recovery before the first spi_sck edge, within the 20 ns input
+       budget
+     - met
+     - unchanged
+   * - ts_in to core, core to ts_in, spi to core, core to spi
+     - set_max_delay 7.5 ns, clock latency ignored
+     - met
+     - bound 7.5 ns
+   * - rst_n to every reset pin
+     - set_max_delay 7.5 ns
+     - +2.75 ns
+     - about +1.92 ns
+   * - Status register to irq
+     - set_max_delay 7.5 ns
+     - +2.26 ns
+     - about +1.43 ns
+   * - Reset synchronizer outputs to the core flops
+     - recovery and removal on core_clk at 7.5 ns
+     - met
+     - timed as core paths
+
+The minimum reset lengths are given in cycles and stay as they are. The
+100 ns of rst_n covers 4 core_clk cycles (30 ns) and 2 ts_in_clk cycles
+(74 ns), and a core soft reset of 4 core_clk cycles takes 30 ns.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The clock tree and the core logic draw power in proportion to the clock,
+because the workload keeps the core busy (213 cycles a macroblock against
+the 114 that the input allows). Leakage does not, and neither do the TS
+input side and the output data, which follow the stream's rate. Power at
+the workload therefore rises by at most the clock ratio, 8.333 / 7.5 =
+1.111, and the static drop rises with it. Power and drop of the grade are
+taken from its own workload run at 7.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Figure
+     - At 120 MHz
+     - Grade, at most
+     - Limit
+   * - Power at the workload, typical corner
+     - 42.51 mW (release 1.1, run signoff_eco1, ``runs/release_1_1.rst``)
+     - 47.2 mW
+     - none
+   * - Static drop at 1.25 times the load, VDD and VSS
+     - 0.487% and 0.443% (release 1.0, ``make ir_func``,
+       ``runs/ir_release.rst``)
+     - 0.54% and 0.49%
+     - 2%
+   * - Static drop at the load, sign-off check, VDD and VSS
+     - 0.363% and 0.333% (release 1.1, ``runs/release_1_1.rst``)
+     - 0.40% and 0.37%
+     - 1.6%
+
+The drop at 1.25 times the load is that of release 1.0, because release
+1.1 added 112 cells and removed 56 on the same grid
+(``runs/eco1_layout.rst``) and its record gives no figure of its own
+there. Shift power and drop do not change, since the shift clock stays
+at 10 ns.
+
+Arrival rule at 133 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrival rule of section Backlog pass-through is a rule in time, and
+only its cycle counts change with the clock. At 133 MHz the specified
+stream's 13,593 video packets a second come one every 9,809 core cycles,
+and the derivation takes P = 9,800 cycles (73.5 us). In any T consecutive
+core cycles, for T up to 266,667 cycles (2 ms), at most n + floor(T / 9,800)
+video packets may start. A source is in bursts when each video packet
+arrives whole within 1,333 cycles (10 us) of its sync byte. The FIFO
+cannot overflow while a slice of R macroblocks ends within
+
+   T_max = 9,800 x (floor(R / 256) + 3 + m - n) - 1,333 (bursts)
+
+   T_max = 9,800 x (floor(R / 256) + 2 + m - n) (any byte timing)
+
+cycles, and the settings that each source needs are those of the table of
+settings by source.
+
+The term floor(R / 256) + 2 + m counts packets, and every cycle figure of
+the derivation is a count of core cycles measured on the RTL of release
+1.1. A slice of given content therefore takes the same number of
+cycles at either clock, while the packets come 11% further apart in
+cycles, and fewer of them arrive during it. T_max grows by 9,800 cycles for
+every 256 macroblocks, which is 38.3 cycles a macroblock against 34.5 at
+120 MHz. The densest mix found takes 36.311 cycles a macroblock. At
+120 MHz it overtakes T_max at large R, and at 133 MHz it stays under T_max
+at every R, with at least 8,903 cycles to spare (at R = 255 in bursts).
+The credit of the count bound grows as well, since each 1,568 credited
+bits now take 9,800 cycles off. Every limit that holds at 120 MHz
+therefore holds at 133 MHz with more margin, and the count proves more of
+the range. This rests on the cycle figures of release 1.1. An RTL change
+of the grade that adds cycles to a macroblock or to a slice header is
+measured again with the probe in ``tests/measure`` before these ranges are
+used.
+
+.. list-table:: Values of R where the count bound proves the limit
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Source and setting
+     - 120 MHz
+     - 133 MHz
+   * - Bursts, at need
+     - 1 to 754 and bands to 2,320
+     - every R except 3,836 to 3,839, 4,083 to 4,095 and 4,332 to 4,351,
+       which rest on the mixes found
+   * - Any byte timing, at need
+     - 1 to 1,008 and bands to 2,574
+     - every R
+   * - One setting above need
+     - 1 to 2,545 (bursts) or 2,799 (any timing) and bands
+     - every R
+   * - R = 3,600 at need, count bound against T_max
+     - 146,196 against 139,920 (bursts) and 141,120, not proven
+     - 146,196 against 155,467 (bursts) and 156,800, proven
+   * - Covered neither by the count nor by the mixes found
+     - 4,094, 4,095 and 4,337 to 4,351 in bursts
+     - none
+
+The 133 MHz column is the count of ``scripts/backlog_margins.py`` with its
+clock, interval, burst window and 2 ms window set to 133.33 MHz, 9,800,
+1,333 and 266,667 cycles. The longest slice that it counts without credit
+takes 198,611 cycles, inside the 2 ms of the rule.
+
+A static tail must also be longer in cycles to pass the next 1280x720
+picture. Setting 0 needs 1,025 P_Skip (698 with the next header in the
+tail's last packet), and setting 1 needs 698 (372), or 372 (45) for n = 2
+in bursts. At settings 2 and 3 nothing changes. The 400 P_Skip of a
+letterboxed 2.35:1 picture still pass the next picture at setting 1 only
+with a shared packet or with packets back to back. In case letterbox the
+second packet after the held one lands on paper about 400 cycles before the
+parser reaches the next header, against about 2,500 at 120 MHz, so its
+outcome at setting 1 is taken from its run at 7.5 ns.
+
+Verification of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design file of the grade gives every bench run ``+period_ns=7.5``, so
+each bench log shows core_clk 7.500 ns, and function, power and IR
+activity are those of the grade. Cases whose outcome depends on arrival
+time in nanoseconds, such as the overflow under spread-then-burst input,
+have versions timed for the grade, and that case must still overflow
+u_es_in at setting 0. The four-state run, the IR checks and the hand-off
+SDC read 7.5 ns from the same design file.
+
+A new layout re-stitches the chains and re-balances the groups, and shift
+timing does not follow from the functional closure. The grade closes
+shift and capture again in the multi-mode repair after routing, and runs
+the project's own checks on its own layout (``make grade-133-own-checks``),
+the group, chain, clock and scan simulation checks among them.
+
+The layouts of releases 1.0 and 1.1 stay as they were. Their rebuilds are
+compared with the digests of netlist, routed DEF and GDS committed for the
+release commits (``make release-digests``, ``runs/release_rebuild.rst``).
+
+Targets kept
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - As release 1.1
+   * - Setup and hold in func, shift and capture at both corners
+     - clean
+   * - Skew per domain and per shift group
+     - 0.6 ns
+   * - Core insertion delay from the pad
+     - 3.5 ns
+   * - Hold buffers
+     - under 8% of cell area
+   * - Static IR drop at 1.25 times each mode's load
+     - 2% per rail
+   * - Signal routing
+     - Metal1 to Metal5
+   * - Cycles per macroblock over one row (workload)
+     - 400
+   * - Die
+     - 2,474 um square, area goal 6,130,000 um2
+   * - Pinout, pad ring and board load
+     - as release 1.0, 10 pF on every output
+   * - Shift and capture clocks
+     - 100 MHz and 25 MHz
+   * - Port budgets
+     - TS input 16 ns, TS output 15 ns, SPI 20 ns in and 25 ns out

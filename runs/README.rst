@@ -1,7 +1,10 @@
 Runs
 ====
 
-Each row is a run that decided something, failed ones included. The record
+Each row is a run that decided something, failed ones included. The rows
+of the 133 MHz grade time func at 7.5 ns; the grade's layout runs give the
+router's own extraction at the slow corner, and the rebuild row the
+sign-off figures of release 1.1 on its rebuild. The record
 named in the first column gives the cause, the fix and the figures before
 and after. Slacks are at the slow corner in functional mode. Synthesis
 slacks are the synthesis tool's own timing with ideal clocks and wire loads
@@ -40,4 +43,9 @@ backlog_arrival            bench, 1.0, 1.1   n/a       n/a        n/a     n/a   
 eco1_layout                ECO 1.1, routed   +0.546    0.000      +0.117  n/a       0      891,275
 signoff_eco1               sign-off 1.1      +0.546    0.000      +0.117  n/a       0      891,275
 release_1_1                release, pass     +0.546    0.000      +0.117  n/a       0      891,275
+release_rebuild            1.0, 1.1 rebuilt  +0.546    0.000      +0.117  n/a       0      891,275
+grade_133_layout, first    133, routed       -0.344    -0.551     +0.069  n/a       0      n/a
+grade_133_layout, second   133, routed       +0.061    0.000      n/a     n/a       0      n/a
+grade_133_layout, third    133, routed       +0.099    0.000      +0.119  n/a       0      896,239
+signoff_133                sign-off 1.2      +0.087    0.000      +0.106  n/a       0      896,240
 =========================  ================  ========  =========  ======  ========  =====  ==========

@@ -13,6 +13,20 @@ toulon_chip,setup_slack_ns,0.565201
 toulon_chip,synth_cells,45107
 toulon_chip,timed_endpoints,52525
 toulon_chip,wire_length_um,2.7409e+06
+toulon_chip_133,bench_mb_cycles,214
+toulon_chip_133,cell_area_um2,896239
+toulon_chip_133,core_area_um2,3.07624e+06
+toulon_chip_133,die_area_um2,6.12068e+06
+toulon_chip_133,excepted_endpoints,29368
+toulon_chip_133,exceptions,24
+toulon_chip_133,hold_slack_ns,0.106189
+toulon_chip_133,max_delays_ns,57.5
+toulon_chip_133,period_ns,7.5
+toulon_chip_133,power_mw,47.1594
+toulon_chip_133,setup_slack_ns,0.087302
+toulon_chip_133,synth_cells,45439
+toulon_chip_133,timed_endpoints,52539
+toulon_chip_133,wire_length_um,2.71276e+06
 toulon_chip_eco1,bench_mb_cycles,213
 toulon_chip_eco1,cell_area_um2,891275
 toulon_chip_eco1,core_area_um2,3.07624e+06
