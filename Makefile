@@ -209,7 +209,7 @@ signoff-1-2: layout-1-2 layout-1-1
 	    status=$$?; $(SIGNOFF_SUMMARY) build/signoff_133.log; \
 	    $(MAKE) grade-133-own-checks || status=1; exit $$status
 
-signoff-digests: layout-1-0 layout-1-1
+signoff-digests: layout-1-0 layout-1-1 layout-1-2
 	$(MAKE) release-digests
 
 bench-extras:
@@ -223,7 +223,7 @@ bench-extras:
 # is updated.
 RELEASE_DIGESTS = runs/release_digests.txt
 release-digests:
-	python3 scripts/release_digests.py $(RELEASE_DIGESTS) --release 1.0 --release 1.1
+	python3 scripts/release_digests.py $(RELEASE_DIGESTS) --release 1.0 --release 1.1 --release 1.2
 
 own-checks:
 	@mkdir -p $(OWN_CHECKS_DIR)
