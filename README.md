@@ -183,7 +183,8 @@ grade; the layout (three runs, record `grade_133_layout`), its sign-off
 (`signoff_133`) and release run (`release_1_2`), and every own check on
 its layout; the release rebuilds with their digests and `make
 release-digests`, seen failing on a changed flow setting
-(`release_rebuild`); `make signoff` for all three releases.
+(`release_rebuild`); `make signoff` for all three releases (run once
+end to end, in part: see below).
 
 Also closed: the gate-level scan bench strobes each output 35 ns after its
 group's edge, inside the window that the shift constraints guarantee
