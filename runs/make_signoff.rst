@@ -25,8 +25,7 @@ sign-off of 1.0                          stopped by hand at 16:22 after lock, de
 sign-off of the grade                    stopped by hand at 17:05 after 12 checks had passed
 sign-off of 1.1                          ``SIGNOFF PASS toulon_chip_eco1: 32 passed``, setup
                                          +0.54605 ns, hold +0.11664 ns, 213 cycles, at 18:18
-own checks of 1.1                        running when this record was written (18:20); not
-                                         judged here
+own checks of 1.1                        all ten pass, all eight bad-input targets fail as they must
 =======================================  =================================================================
 
 The three sign-off runs with their kit DRC and its extra rules, beside a
@@ -37,7 +36,9 @@ finish, the sign-off run of 1.0 inside ``make signoff`` was stopped at
 equal to signed-off ones: 1.0's to release 1.0 by its digests, the grade's
 to the layout of ``signoff_133`` and ``release_1_2``. So ``make signoff``
 did not end with three sign-off verdicts of its own, and its exit status
-is a failure for that reason alone. ``SIGNOFF_JOBS`` and
+is a failure for that reason alone: it ended at 18:29, after 3.5 hours,
+with ``make: *** [Makefile:184: signoff] Error 2`` and 57 ``pass`` lines
+(three bench runs and 18 own-check targets for each layout), none failed. ``SIGNOFF_JOBS`` and
 ``SIGNOFF_PARALLEL`` set how much runs at once; on this machine the three
 full sign-off runs need about 24 GB beside their DRC jobs and fit only
 without another sign-off run beside them.

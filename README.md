@@ -199,13 +199,12 @@ Open, and known limits:
 
 - `make signoff` ran once end to end from a clean clone of e2fa4ff
   (record `make_signoff`): the three layouts, the release digests (18 of
-  18), the bench runs and the own checks of 1.0 and of the grade passed,
+  18), the bench runs and the own checks of all three layouts passed,
   but its sign-off runs of 1.0 and of the grade were stopped by hand to
   let the release run of 1.2 finish after the machine ran out of memory
   with four sign-off runs at once, so it did not end with three verdicts
   of its own. Its sign-off of 1.1 ended `SIGNOFF PASS`
-  with 32 passed; the own checks of 1.1 were still running when this was
-  written.
+  with 32 passed, and the own checks of 1.1 passed as well.
 - The grade's setup slack is +0.087 ns in sign-off, against +0.546 ns
   for 1.1. The repairs aimed at 0.3 ns and stopped at the SRAM reads and
   long decode cones; no RTL change, useful skew or placement fence was
