@@ -45,6 +45,15 @@ include tools/tools.mk
 
 .PHONY: synth ci ci-bench ci-flow ci-early model-check cases
 
+# The project's own bench builds (tb/run.sh) compile the C++ unoptimized.
+# The bench's main initial block, with every task inlined, becomes one
+# function of about 335,000 lines, which the compiler takes about 20
+# minutes to optimize and 1.5 minutes to compile unoptimized; a run takes
+# about as long either way (long_headers: 17 s). The sign-off command
+# builds its own benches with its own options.
+VFLAGS ?= -CFLAGS -O0
+export VFLAGS
+
 synth: $(SYNTH_NETLIST)
 
 # reference model: the checker's and the model's self-tests, and the cases
@@ -69,7 +78,7 @@ cases:
 .PHONY: bench-windows
 bench-windows:
 	for window in 48 64; do \
-	    OUT=build/bench_window_$$window VFLAGS="-DTOULON_BIT_WINDOW=$$window +1364-2005ext+v -Wno-ASSIGNIN" \
+	    OUT=build/bench_window_$$window VFLAGS="$(VFLAGS) -DTOULON_BIT_WINDOW=$$window +1364-2005ext+v -Wno-ASSIGNIN" \
 	        tb/run.sh '+test=long_headers +seed=6' || exit 1; \
 	done
 
@@ -162,60 +171,98 @@ ci-early:
 # sign-off: every result rebuilt to the GDS, then the sign-off command and
 # the project's own checks, for release 1.0, its ECO release 1.1 and the
 # 133 MHz grade. The layouts are built first, 1.1 on 1.0's, and the three
-# sign-off runs then go side by side with the longer bench runs; make -k
-# lets every part run whatever another does, and each prints its verdict.
-# An own check that fails passes here only while signoff/pending lists it
-# under its own name.
+# sign-off runs then go beside the longer bench runs; make -k lets every
+# part run whatever another does, and each prints its verdict. An own check
+# that fails passes here only while signoff/pending lists it under its own
+# name.
+#
+# Every part runs under scripts/measured_run.py, which writes its wall time,
+# its peak resident memory with the check folders that made it, and the
+# least memory left on the machine to $(MEASURE_DIR), and fails a part
+# during which the kernel killed a process for lack of memory. Memory sets
+# how many sign-off runs go at once: three at 4 cores each left 8 GB of
+# the 48 GB free at their peak, two left 23.5 GB (make signoff of e2fa4ff),
+# and each further compile of the bench takes up to 2.2 GB. So at most
+# SIGNOFF_RUNS run at once, on SIGNOFF_JOBS cores each; the third waits for
+# a slot. runs/make_signoff.rst holds the figures of the last whole run.
 OWN_CHECKS = check_routed four_state scan_sim clock_check hold_share utilization tm2_spacing pad_straps ir_func ir_shift
 OWN_BAD_CHECKS = four_state_bad scan_sim_bad clock_check_bad hold_share_bad utilization_bad tm2_spacing_bad pad_straps_bad ir_bad
 SIGNOFF_OUT ?= build/signoff/toulon_chip
 OWN_CHECKS_DIR ?= $(FLOW_BUILD)/own_checks
 SIGNOFF_OUT_ECO1 ?= build/signoff/toulon_chip_eco1
 SIGNOFF_OUT_133 ?= build/signoff/toulon_chip_133
-SIGNOFF_JOBS ?= 4
-SIGNOFF_PARALLEL ?= 4
+SIGNOFF_RUNS ?= 2
+SIGNOFF_JOBS ?= 6
+SIGNOFF_PARALLEL ?= 6
 SIGNOFF_SUMMARY = grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SKIP) |^SIGNOFF'
+MEASURE_DIR = build/measure
+MEASURED = python3 scripts/measured_run.py --interval 5
+SIGNOFF_SLOTS = --slots $(MEASURE_DIR)/slots --slot-count $(SIGNOFF_RUNS)
+
+# one sign-off run in a slot, then the own checks of its layout:
+# $(call signoff_part,label,configuration,out folder,log,own-checks target)
+signoff_part = $(MEASURED) --label $(1) --summary $(MEASURE_DIR)/$(1).txt --output $(4) --folder $(3) $(SIGNOFF_SLOTS) \
+	    -- signoff run $(2) --out $(3) -j $(SIGNOFF_JOBS); \
+	status=$$?; $(SIGNOFF_SUMMARY) $(4); \
+	$(MEASURED) --label $(1)-own --summary $(MEASURE_DIR)/$(1)-own.txt -- $(MAKE) $(5) || status=1; \
+	exit $$status
+
+# a layout build, its output in build/NAME.log
+layout_part = $(MEASURED) --label $(1) --summary $(MEASURE_DIR)/$(1).txt --output build/$(1).log -- $(2) \
+	|| { tail -n 30 build/$(1).log; exit 1; }
 
 .PHONY: signoff layout-1-0 layout-1-1 layout-1-2 signoff-1-0 signoff-1-1 signoff-1-2 signoff-digests
-.PHONY: bench-extras own-checks release-digests
+.PHONY: bench-extras own-checks release-digests measured_run_bad
 BENCH_EXTRAS = sequencer_bad bench-letterbox resets_random
+SIGNOFF_LOGS = build/signoff.log build/signoff_eco1.log build/signoff_133.log
 signoff:
-	mkdir -p build
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --output-sync=target signoff-1-0 signoff-1-1 signoff-1-2 signoff-digests bench-extras
+	rm -rf $(MEASURE_DIR); mkdir -p $(MEASURE_DIR)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --output-sync=target signoff-1-0 signoff-1-1 signoff-1-2 signoff-digests bench-extras \
+	    || status=$$?; \
+	echo "make signoff: the parts"; cat $(MEASURE_DIR)/*.txt; \
+	for log in $(SIGNOFF_LOGS); do echo "$$log: $$(grep -h '^SIGNOFF' $$log 2>/dev/null || echo 'no verdict')"; done; \
+	echo "make signoff: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 layout-1-0:
-	$(MAKE) synth
-	$(MAKE) gds final-netlist route_timing
+	@$(call layout_part,layout-1-0,bash -c '$(MAKE) synth && $(MAKE) gds final-netlist route_timing')
 
 layout-1-1: layout-1-0
-	$(MAKE) eco1
+	@$(call layout_part,layout-1-1,$(MAKE) eco1)
 
 layout-1-2:
-	$(MAKE) grade-133
+	@$(call layout_part,layout-1-2,$(MAKE) grade-133)
 
 signoff-1-0: layout-1-0
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > build/signoff.log 2>&1; \
-	    status=$$?; $(SIGNOFF_SUMMARY) build/signoff.log; \
-	    $(MAKE) own-checks || status=1; exit $$status
+	@$(call signoff_part,signoff-1-0,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),build/signoff.log,own-checks)
 
 signoff-1-1: layout-1-1
-	signoff run $(SIGNOFF_CONFIG_ECO1) --out $(SIGNOFF_OUT_ECO1) -j $(SIGNOFF_JOBS) > build/signoff_eco1.log 2>&1; \
-	    status=$$?; $(SIGNOFF_SUMMARY) build/signoff_eco1.log; \
-	    $(MAKE) eco1-own-checks || status=1; exit $$status
+	@$(call signoff_part,signoff-1-1,$(SIGNOFF_CONFIG_ECO1),$(SIGNOFF_OUT_ECO1),build/signoff_eco1.log,eco1-own-checks)
 
 # the grade's frozen pinout and outline are compared with release 1.1's layout
 signoff-1-2: layout-1-2 layout-1-1
-	signoff run $(SIGNOFF_CONFIG_133) --out $(SIGNOFF_OUT_133) -j $(SIGNOFF_JOBS) > build/signoff_133.log 2>&1; \
-	    status=$$?; $(SIGNOFF_SUMMARY) build/signoff_133.log; \
-	    $(MAKE) grade-133-own-checks || status=1; exit $$status
+	@$(call signoff_part,signoff-1-2,$(SIGNOFF_CONFIG_133),$(SIGNOFF_OUT_133),build/signoff_133.log,grade-133-own-checks)
 
 signoff-digests: layout-1-0 layout-1-1 layout-1-2
-	$(MAKE) release-digests
+	@$(MEASURED) --label release-digests --summary $(MEASURE_DIR)/release-digests.txt -- $(MAKE) release-digests
 
 bench-extras:
-	@status=0; for target in $(BENCH_EXTRAS); do $(MAKE) $$target > build/$$target.log 2>&1 \
-	    && echo "pass  $$target" || { echo "FAIL  $$target (build/$$target.log)"; status=1; }; done; \
-	exit $$status
+	@$(MEASURED) --label bench-extras --summary $(MEASURE_DIR)/bench-extras.txt -- bash -c \
+	    'status=0; for target in $(BENCH_EXTRAS); do $(MAKE) $$target > build/$$target.log 2>&1 \
+	    && echo "pass  $$target" || { echo "FAIL  $$target (build/$$target.log)"; status=1; }; done; exit $$status'
+
+# The measuring wrapper must fail a part during which the kernel killed a
+# process for lack of memory: a stand-in count of kills that rises during
+# the part must fail it, with its message.
+measured_run_bad:
+	@mkdir -p $(MEASURE_DIR)
+	echo "oom_kill 0" > $(MEASURE_DIR)/vmstat_bad
+	@if $(MEASURED) --label bad --summary $(MEASURE_DIR)/bad.txt --vmstat $(MEASURE_DIR)/vmstat_bad \
+	    -- bash -c 'echo "oom_kill 1" > $(MEASURE_DIR)/vmstat_bad'; then \
+	    echo "measured_run_bad: a part with a kill passed"; exit 1; fi
+	grep -q 'FAIL: out of memory: the kernel killed 1 process' $(MEASURE_DIR)/bad.txt
+	@echo "measured_run_bad: the part failed on the kill, as it must"
 
 # The rebuilt releases must equal the layouts that were signed off, and the
 # shared SDCs the ones they were signed off with. A change to a shared SDC
