@@ -515,6 +515,89 @@ unless a measured value is named.
        faster (48 against 4.1 cycles a byte) than the input fills it.
      - case ``static_burst`` (bench run ``big_sei``)
 
+Review of the plan for row B4
+-----------------------------
+
+After release 1.0 the plan for row B4, a failing case of re-coded skips
+followed by an ECO of the backlog term, was reviewed against the
+requirements, the specification (Backlog pass-through) and the RTL of the
+backlog test. The fix column gives what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The failing case that the plan asked for cannot be built. An
+       all-skip picture has every vector at 0 on both sides, and a
+       re-coded skip keeps its input vector. The densest pattern that the
+       review found re-codes one macroblock in four (118,800 cycles, 420
+       words against 448), where release 1.0 holds, and an overflow needs
+       more than 63% of the macroblocks re-coded.
+     - serious
+     - The densest mix was sought by argument and by case, with an ECO
+       only if release 1.0 failed. The mixes found re-code half of the
+       P_Skip of a row (38 of 79, 1,634 in a 1280x720 slice), more than
+       one in four, and the densest takes 130,683 cycles after its first
+       macroblock. No overflow within the arrival rule was found, so the
+       RTL of release 1.0 is unchanged. The derivation was redone by
+       elapsed time (rows C1 to C10).
+     - cases ``recoded_skips`` and ``recoded_long`` in bench run
+       ``skip``, which print their cycles and require SLICES_PASSED 0
+       (run recoded_skips)
+   * - E2
+     - A limit derived from 42 cycles for every macroblock allows W of 8
+       or less at R = 3,600. A slice header is read only after its packet
+       has committed, with about 20 words held, so the workload slice
+       would be passed. The plan asked both for the workload to stay
+       re-encoded and for the change to be delivered regardless.
+     - serious
+     - No ECO was made for B4, so the term of release 1.0 stands and the
+       first slice of a 1280x720 picture keeps its limit of 64 words. The
+       condition on SKIP_DISTANCE that the review proposed was not
+       needed. Release 1.1 keeps the test of 1.0 at setting 0, the reset
+       value, and the workload slice is re-encoded at settings 0 and 1.
+     - bench run ``workload``, which fails unless SLICES_PASSED is 0, on
+       both releases and at setting 1 on release 1.1 (run
+       backlog_arrival)
+   * - E3
+     - With the workload's slice passed, mb_cycles comes out at about 117,
+       well under the goal of 400, so a passed row would still give a
+       figure that meets it.
+     - serious
+     - The workload run fails and prints no ``FIGURE mb_cycles`` when
+       SLICES_PASSED is not 0 at its end. ``make workload_bad`` plays the
+       workload held behind an all-skip picture (model case
+       workload_held), whose slice is passed, and requires the run to
+       fail on SLICES_PASSED without a figure.
+     - bench run ``workload`` and ``make workload_bad`` in CI (run
+       recoded_skips)
+   * - E4
+     - A table over R[12:8] is worse than a divisor. Entry 14 covers R up
+       to 3,839, which is 532 words.
+     - minor
+     - No table was used. The term keeps floor(R / 256) in both
+       releases. A table, if one is built, must be indexed by R[12:5] at
+       least.
+     - no test, since no table was built
+   * - E5
+     - An ECO of the backlog term would change case ``slice_backlog``,
+       whose slices 0 and 1 would no longer be passed and re-encoded as
+       the case intends.
+     - minor
+     - No ECO was made for B4. The ECO of release 1.1 changes the test
+       only at settings 1 to 3, so at setting 0 ``slice_backlog`` keeps
+       its expected output, with a passed slice between two re-encoded
+       ones.
+     - case ``slice_backlog`` in bench run ``bframes`` on both releases
+       (run signoff_eco1, bench 12 of 12 with +release=1.1). No case
+       holds a passed slice between re-encoded ones at a nonzero setting.
+
 Review of the derivation under re-coded skips
 ---------------------------------------------
 
@@ -637,6 +720,129 @@ what was changed after the reviews.
        It is not a proof, and the limit rests on it for R of 1,791 and
        more, other than 3,600.
      - open (no proof)
+
+Review of the plan for release 1.1
+----------------------------------
+
+The plan for release 1.1, drawn with a fixed backlog term of
+floor(R / 256) + 3, was reviewed twice against the requirements and the
+released specification, interface document, review rows and backlog RTL,
+and both reviews worked cases through the change. Their findings overlap
+and are merged here. The fix column gives what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E6
+     - The rate of the arrival rule is wrong in release 1.0 and in the
+       plan. The workload's 185 bits a macroblock are 19.98 Mbit/s of
+       video, one 184-byte payload every 8,841 cycles, so the specified
+       stream breaks the rule of video packets at least 75.2 us apart. At
+       that rate the count bound at R = 3,600 (142,270 cycles) lets in 18
+       packets against 17 at 9,024, and proving it with a fixed term
+       would need + 4, a limit of 8 words, which passes the workload. The
+       plan's example source, a 24 Mbit/s multiplex at 3 MHz with video
+       in five slots of six, also breaks the rule wherever two video
+       packets are adjacent.
+     - serious
+     - The rule is derived at the packet rate of the specified stream
+       with its PES and TS overhead, one video packet every 8,828 cycles,
+       taken as P = 8,820 (73.5 us) rather than the 8,841 of the payload
+       alone. It is written as a count, at most n + floor(T / P) video
+       packets starting in any T cycles up to 240,000 (2 ms). The
+       specification names the values of R where the limit rests on the
+       mixes found (row C10). The multiplex has n = 2 and needs setting 2
+       (row D3).
+     - tables of the specification (Backlog pass-through) from
+       ``scripts/backlog_margins.py``, which repeats the count of 1.0 at
+       9,024 cycles as a check. Case ``multiplex`` in bench run
+       ``long_headers`` on release 1.1 at setting 2 (run
+       backlog_arrival). The bench checks the count for no source.
+   * - E7
+     - The ECO's sign-off would fail as planned. Bench, gate simulation,
+       coverage, mutants and the RTL check read the design file, which
+       names the ``rtl/`` of 1.0. At R = 3,600 and W = 40 the backlog
+       register re-encodes on 1.0 (488) and passes on 1.1 (516), so the
+       RTL check fails there. The configuration of 1.0 also reads
+       ``build/synth``, ``build/eco`` and ``build/gds``, so an ECO that
+       wrote there would have 1.0 rebuilt from the patched netlist.
+     - serious
+     - As proposed. The ECO has a design file of its own
+       (``eco/toulon_chip_eco1.json``), which names the patched copies in
+       ``eco/rtl``, and a build folder of its own (``build/eco1``), so
+       the stages of 1.0 are not written. Its sign-off configuration
+       freezes ports, pins, pin_order, outline, placement and clock_tree,
+       with the 56 removed gates and the 2 new flops listed under except,
+       and leaves the logic free.
+     - run signoff_eco1 (frozen 7 of 7, rtl 7 of 7, bench 12 of 12), the
+       frozen check of run eco1_layout, ``make eco1-rtl-check`` in CI, and
+       run release_rebuild (1.0 built at bd6b84a gives the netlists
+       and routed DEF of the release)
+   * - E8
+     - Replaying the failing case of 1.0 on 1.1 cannot show the fix. A
+       slice that overflows on 1.0 needs W above 512 less 28, which is
+       the new limit, so 1.1 passes it byte for byte and re-encodes
+       nothing. The first example of row C1, a slice of 9,138 cycles, does
+       not overflow at all. The third packet starts at least 9,025 cycles
+       in, and only about 4 of its words arrive before the slice ends
+       (peak near 503).
+     - serious
+     - Case ``spread_overflow`` starts a slice of 55 P_Skip and 200 coded
+       P_L0_16x16 of 5 bits at macroblock 3,345 (R = 255) with 456 words
+       held. It takes 10,106 cycles while one packet is spread over its
+       interval and the next two come in a burst, an arrival outside the
+       rule at setting 0, and u_es_in overflows on 1.0 and on 1.1 at
+       setting 0 (OVERFLOWS 1). Since the margin became a setting (E9),
+       the fix shows at setting 1, where ``spread_overflow_m1`` passes the
+       same slice (SLICES_PASSED 1, OVERFLOWS 0). Case ``margin_limit``
+       starts a slice at macroblock 17 (R = 3,583) in the layout of
+       recoded_long with 64 words held at setting 1, and it is re-encoded
+       with SLICES_PASSED 0 and OVERFLOWS 0.
+     - cases ``spread_overflow`` and ``spread_overflow_m1`` in bench run
+       ``bframes``, and ``margin_limit`` in bench run ``long_headers``
+       (run backlog_arrival)
+   * - E9
+     - A fixed term of + 3 costs ordinary content. At R = 3,600 a limit
+       of 36 words leaves no room for a packet beyond the header's own
+       (20 + 27 = 47). A 2.35:1 picture letterboxed in 1280x720 ends with
+       about 400 P_Skip (12,000 cycles), so a packet lands during that
+       tail and every second one-slice P picture is passed whole, where
+       1.0 needs about 630. One-slice pictures of 3,840 to 4,095
+       macroblocks would never be re-encoded, and every slice with R of
+       4,096 or more would be passed (4,352 on 1.0).
+     - serious
+     - The plan changed. The margin is a register field, CONTROL[13:12]
+       backlog_margin, reset to 0, which is the test of 1.0, and kept
+       through the core soft reset. It lowers the limit by 28 words a
+       step rather than adding to the packet count, which keeps it off
+       the path from first_mb (run eco1_layout). The interface document
+       gives the setting by the source's n and byte timing, and the
+       specification and the integration guide (Input timing and backlog
+       margin) give the settings by source with their cost.
+     - ``make bench-letterbox``, outside the sign-off bench
+       (SLICES_PASSED 0 of 4 at setting 0 and 1 of 4 at setting 1), case
+       ``control_write`` in bench run ``drops``, bench run ``registers``
+       (CONTROL[13:12] at every setting), and the planted fault
+       backlog_margin_term, caught by run drops (run signoff_eco1)
+   * - E10
+     - A testbench frozen as released (392c269) would lose the workload's
+       guard on passed slices, which was added after the release.
+     - minor
+     - Only ``rtl/`` is frozen, and release 1.0 is built from it
+       unchanged (specification, RTL freeze). The bench keeps growing
+       for both releases. The review proposed the ECO's bench changes as
+       patches, but they sit in the one bench instead, where the cases of
+       1.1 run with ``+release=1.1`` and report themselves skipped
+       without it.
+     - ``make eco1-rtl-check`` in CI and ``make release-digests`` (run
+       release_rebuild) for ``rtl/``, and bench run ``workload`` with its
+       guard on both releases
 
 Review of the backlog margin (release 1.1)
 ------------------------------------------
