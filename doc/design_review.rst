@@ -1193,3 +1193,81 @@ input and SPI budgets, hold at the fast corner, the shift and capture
 periods, power and IR drop at the higher clock, and the limits file of the
 grade, in which only the two functional periods differ from those of
 toulon_chip, both tighter.
+Review of the plan for the compact outline (release 1.3)
+--------------------------------------------------------
+
+The plan for a derivative of release 1.1 on a smaller die, drawn with a
+goal of 5,200,000 um2 and a 51-step core, was reviewed against the
+requirements with the kit's views and the released floorplan settings.
+The size, the pad ring, the grid and the routing budget were worked again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The chip starts at 53% utilization and its placed-design check
+       holds 0.50 to 0.62. A 51-step core holds release 1.1's cells and
+       SRAMs at 69.5%, and the 53% rule on the same netlist rounds back
+       to the 2,474 um die, so the goal and the rule cannot both hold and
+       the placed-design check in CI fails.
+     - serious
+     - The derivative states its own starting utilization, about 67%, as
+       its one departure, with the die goal as the reason. Its settings
+       (``flow/compact.tcl``) fix the core in grid steps and hold the
+       placed-design check to 0.62 to 0.72, while 1.0, 1.1 and 1.2 keep
+       0.50 to 0.62.
+     - the derivative's floorplan check in CI (``ci-compact-flow``), and
+       ``compact_utilization_bad``, in which release 1.0's placed design
+       fails the derivative's range
+   * - G2
+     - 1.0's global route used about 97% of its adjusted capacity, with
+       the fullest gcells 300 um or more from any macro. At 51 steps the
+       cells fill 57% of the free core, against 39%, and wire per unit
+       area rises about 20%, which projects those gcells to about 116%.
+       The next size, 52 steps, was over the goal, so there was no
+       fallback.
+     - serious
+     - The goal is 5,300,000 um2, which admits 52 steps. The size is
+       chosen by a trial global route of the netlist on both floorplans
+       before the rest of the flow, and 51 steps is taken only if it
+       routes without overflow. Layer adjustments, placement density and
+       the routability settings are derived from the trial's congestion
+       map by region.
+     - the trial's record with the overflow and the congestion map of
+       each size (``make compact-trial``, run compact_trial)
+   * - G3
+     - The plan gave the east side 17 pads. It holds 16, as does the
+       west, with 12 on the south and 6 on the north. At 51 steps each
+       side has 1,623 um between the corner cells for 1,280 um of I/O
+       cells.
+     - minor
+     - The text was corrected. The pads keep their sides and order, and
+       the pitch falls to about 100 um on the west and east.
+     - specification, Compact outline, Pad ring; the pin-side check of
+       the floorplan check on the derivative, and the frozen
+       ``pin_order`` in its sign-off
+   * - G4
+     - The size was derived from the 133 MHz grade's routed cell area
+       (896,240 um2) rather than release 1.1's (891,275 um2).
+     - minor
+     - The conclusions do not change. The derivative's figures use
+       release 1.1's cell area, and its utilization check the cell area
+       at floorplan time.
+     - specification, Compact outline, Core and die
+
+The review also found these holding: the core and die of each step count,
+the macro rows (1,469.76 um plus the 60 um corner gap) and strips
+(1,207.16 um) at 51 steps, the strip pins on the track grid, the pad ring
+on every side with the order kept and the bond pads 30 um apart, the 40 um
+gap of the power ring and the clearance from the south ring to the pads,
+the TopMetal2 wide-line spacing in the ring and the pad straps, static
+drop near 0.5% at the same current, Metal5 density near 55% against 60%,
+the clock entry through the northeast corner, the scan group counts within
+10%, which the RTL fixes, and ports and pin order frozen against release
+1.1.

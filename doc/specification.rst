@@ -1521,3 +1521,362 @@ Targets kept
      - 100 MHz and 25 MHz
    * - Port budgets
      - TS input 16 ns, TS output 15 ns, SPI 20 ns in and 25 ns out
+
+Compact outline (release 1.3)
+-----------------------------
+
+Release 1.3 is a cost-down derivative of release 1.1 on a smaller square
+die. Its RTL, function, pinout, pad order and clocks are those of release
+1.1, with core_clk at 8.333 ns in func, 10 ns in shift and 40 ns in
+capture, and it is timed with the same SDCs. A board that runs release 1.1
+takes the derivative with a package for the smaller die. The configuration
+toulon_chip_compact (``signoff/toulon_chip_compact.toml``) holds the limits
+of toulon_chip with the die-area goal at 5,300,000 um2, 13% below the
+6,120,676 um2 of release 1.0. Every other target of section Targets holds
+unchanged.
+
+Like the grade, the derivative is a new layout from synthesis to GDS. Its
+chains are stitched again by location, its shift groups are balanced again
+within 10%, and shift and capture are closed again in the repair after
+routing. A change that a placed path needs is a patch on the RTL of release
+1.1 with a design file of its own, as for release 1.1.
+
+The figures of this section are computed on paper from the flow scripts
+(``flow/settings.tcl``, ``flow/floorplan.tcl``, ``flow/macros.tcl``,
+``flow/pad_ring.tcl``, ``flow/power_grid.tcl``) and the LEF files of the
+kit, except where a run or a report is named. The layout of the derivative
+is recorded in runs of its own.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative departs from section Floorplan in one rule. The chip starts
+at 53% utilization, and that rule gives a core of 1,728.25 um on the cell
+area of release 1.0's floorplan, which rounds up to the 1,753.92 um core
+and 2,474 um die of release 1.0. A die under the goal cannot be reached at
+53%, so the derivative starts at about 67%, and its placed-design check
+holds utilization between 0.62 and 0.72. Releases 1.0, 1.1 and 1.2 keep 53%
+and 0.50 to 0.62.
+
+The core side is rounded up to the 30.24 um grid, which both the site width
+and the row height divide. On the floorplan-time cell area of release 1.0,
+the rule gives a core of 52 steps for a starting utilization from 0.641 to
+0.665 and one of 51 steps from 0.666 up. No smaller core holds the SRAM
+rows. The core of the derivative is the size chosen by the trial route
+(section Routing and choice of size).
+
+Core and die
+~~~~~~~~~~~~
+
+The die adds 360 um to each side of the core: the bond pad (70 um), the
+flow platform's seal ring offset (70 um), the I/O cell (180 um) and 40 um
+for the core ring (5 um offset, two 10 um lines 5 um apart and 10 um of
+clearance to the I/O cells). The die side is then rounded up to a whole
+micron, so that the I/O rows hold a whole number of 1 um filler sites. A
+core of 52 steps is the largest under the goal, since 53 steps
+(1,602.72 um) would give a die of 2,323 um and 5,396,329 um2.
+
+The cell area at floorplan time is 822,243 um2, scan flops included and
+before any repair (floorplan report of release 1.0, ``make floorplan``).
+After routing, release 1.1 has 891,275 um2 of cells (run signoff_eco1), and
+the eight SRAMs take 760,784 um2 at every stage.
+
+The free core is the core less the SRAMs, their 5 um halos and the 20 um
+channels between the macros of a row, none of which take cells. These take
+804,274 um2 at every size, because the macros keep their places against the
+core edges. The fill is the cell area over the free core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.0 and 1.1, 58 steps
+     - 52 steps, on paper
+     - 51 steps, on paper
+   * - Core side
+     - 1,753.92 um
+     - 1,572.48 um
+     - 1,542.24 um
+   * - Die side
+     - 2,474 um
+     - 2,293 um
+     - 2,263 um
+   * - Die area
+     - 6,120,676 um2
+     - 5,257,849 um2
+     - 5,121,169 um2
+   * - Die area below release 1.0
+     - none
+     - 14.1%
+     - 16.3%
+   * - Core area
+     - 3,076,235 um2
+     - 2,472,693 um2
+     - 2,378,504 um2
+   * - Utilization, floorplan time
+     - 51.5%
+     - 64.0%
+     - 66.6%
+   * - Utilization after routing
+     - 53.7%
+     - 66.8%
+     - 69.5%
+   * - Free core
+     - 2,271,961 um2
+     - 1,668,419 um2
+     - 1,574,230 um2
+   * - Fill of the free core, floorplan time
+     - 36.2%
+     - 49.3%
+     - 52.2%
+   * - Fill of the free core after routing
+     - 39.2%
+     - 53.4%
+     - 56.6%
+
+The utilization of release 1.0 at floorplan time is that of its floorplan
+report. The routed figures apply the cells of release 1.1 to each core.
+
+SRAM rows and strips
+~~~~~~~~~~~~~~~~~~~~
+
+The rows and strips keep their sides, orientations and order (section
+Floorplan). The kit's LEF files give the macros as 784.48 x 191.34 um
+(512x64), 416.64 x 191.34 um (512x32) and 596.48 x 118.78 um (256x48).
+Each row is 1,469.76 um long with its two 20 um gaps (u_nnz_in 596.48 um,
+u_mv_in and u_mv_out 416.64 um each on the north row) and 191.34 um deep.
+Each strip is one 512x64 macro turned on its side, 784.48 um long, and it
+keeps 20 um from each row. The floorplan script requires a gap of at least
+60 um at the open end of each row, so the rows need a core of 1,529.76 um
+(50.6 steps) and the strips one of 1,207.16 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.0, measured
+     - 52 steps, on paper
+     - 51 steps, on paper
+   * - Row length with its gaps, north and south
+     - 1,469.76 um
+     - 1,469.76 um
+     - 1,469.76 um
+   * - Open corner of each row (NE north, SW south)
+     - 284.16 um
+     - 102.72 um
+     - 72.48 um
+   * - Spare beyond the 60 um corner gap
+     - 224.16 um
+     - 42.72 um
+     - 12.48 um
+   * - Height between the rows, less 20 um to each
+     - 1,331.24 um
+     - 1,149.80 um
+     - 1,119.56 um
+   * - Spare height beside each strip, above and below together
+     - 546.76 um
+     - 365.32 um
+     - 335.08 um
+
+The figures of release 1.0 are those of its floorplan report. The
+south-west corner carries the eight signals of the south pads past the
+south row. At 51 steps it still holds 150 vertical tracks on each of
+Metal2 and Metal4 at 0.48 um.
+
+Pad ring
+~~~~~~~~
+
+The pads keep their sides and their order on each side: 16 on the west and
+east, 12 on the south and 6 on the north. The kit's I/O cells are 80 um
+wide and 180 um deep, and its corner cells 180 um square, so each side has
+the die side less 640 um between its corner cells. The pads are spread
+evenly on each side as in release 1.0, with gaps of whole microns, and the
+I/O fillers close the gaps. The 70 um bond pads are centred on their cells
+and have the pitch of the pads. The pitches of release 1.0 are those of its
+floorplan DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.0, measured
+     - 52 steps, on paper
+     - 51 steps, on paper
+   * - Length between the corner cells
+     - 1,834 um
+     - 1,653 um
+     - 1,623 um
+   * - Pad pitch, west and east (1,280 um of cells)
+     - 112 um
+     - 101 um
+     - 100 um
+   * - Space between bond pads, west and east
+     - 42 um
+     - 31 um
+     - 30 um
+   * - Pad pitch, south (960 um of cells)
+     - 147 um
+     - 133 um
+     - 131 um
+   * - Space between bond pads, south
+     - 77 um
+     - 63 um
+     - 61 um
+   * - Pad pitch, north (480 um of cells)
+     - 273 um
+     - 247 um
+     - 243 um
+   * - Space between bond pads, north
+     - 203 um
+     - 177 um
+     - 173 um
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches (section Power). The
+TopMetal1 and TopMetal2 straps of the core grid are 2.2 um wide at a pitch
+of 75.6 um, with one VDD and one VSS strap in each pitch and the first
+centred 13.6 um from the core edge, so fewer of them fit the smaller core.
+The Metal5 straps over the rows and the TopMetal1 straps over the strips,
+both at 25.2 um, belong to the macros' own grids and keep their number.
+
+.. list-table:: Core grid straps on each of TopMetal1 and TopMetal2
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.0, measured
+     - 52 steps, on paper
+     - 51 steps, on paper
+   * - VDD straps
+     - 23
+     - 21
+     - 20
+   * - VSS straps
+     - 24
+     - 21
+     - 21
+   * - All straps
+     - 47
+     - 42
+     - 41
+
+The counts of release 1.0 are those of its power grid DEF.
+
+The derivative draws the current of release 1.1 (42.51 mW at the workload,
+typical corner, run signoff_eco1). With the same total current and the
+same pitches, the drop across the strap mesh does not depend on the core
+size, because the straps are fewer and shorter by the same ratio and each
+carries a larger share of the current over less resistance. The supply pads
+are closer together on the shorter ring. Only the local drop in the Metal1
+rails and the vias grows, with the current per unit area of the free core,
+which rises by 1.36 at 52 steps and by 1.44 at 51. The bounds below scale
+the whole drop of release 1.1 by that ratio and so overstate it.
+
+.. list-table:: Static drop, VDD and VSS
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - Check
+     - Release 1.1, measured
+     - 52 steps, at most
+     - 51 steps, at most
+     - Limit
+   * - func at 1.25 times the workload's load
+     - 0.488% and 0.443%
+     - 0.66% and 0.60%
+     - 0.70% and 0.64%
+     - 2%
+   * - shift at 1.25 times the scan activity
+     - 0.331% and 0.296%
+     - 0.45% and 0.40%
+     - 0.48% and 0.43%
+     - 2%
+   * - Sign-off check at the workload's load
+     - 0.363% and 0.333%
+     - 0.49% and 0.45%
+     - 0.52% and 0.48%
+     - 1.6%
+
+The func and shift figures of release 1.1 are those of its own checks
+(``make eco1-own-checks``, README, Targets and results), and the sign-off
+figure is that of run signoff_eco1.
+
+The ten core supply pads keep straps of their own to the core ring, placed
+again by the power grid script from the pads' pins at their new positions.
+Since the pads stand closer together, the pad strap check and the TopMetal2
+wide-line spacing (TM2.bR, 5 um beside lines over 5 um wide that run side by
+side for over 50 um) are checked again on the new ring.
+
+Clock distribution of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock still enters at u_pad_core_clk, the last pad of the east
+side at its north end, and runs as a trunk to the core centre, where the
+group gates sit. The distance below is measured along x and y from the
+pad's inner edge at its centre to the core centre.
+
+.. list-table:: Clock pad to core centre
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.0, from its floorplan DEF
+     - 52 steps, on paper
+     - 51 steps, on paper
+   * - Pad's inner edge, at its centre
+     - (2154, 2072) um
+     - (1973, 1896) um
+     - (1943, 1880) um
+   * - Core centre
+     - (1236.96, 1236.06) um
+     - (1146.72, 1145.34) um
+     - (1131.60, 1130.22) um
+   * - Distance
+     - 1,753 um
+     - 1,577 um
+     - 1,561 um
+
+The pad, the group gates and the flops of each group stay as they are, so
+only the trunk and the spread of the group trees shrink. Release 1.1 has a
+skew of 0.393 ns on core_clk and an insertion delay of 1.876 ns from the
+pad at the slow corner (``make eco1-own-checks``, README, Targets and
+results), against limits of 0.6 ns and 3.5 ns. The derivative is expected
+at or below both figures. If the trunk's delay follows its length, the
+insertion delay falls by about 0.1 ns, since the trunk is 10 to 11%
+shorter and holds 1.0 ns of the budget (section Clock distribution).
+
+Routing and choice of size
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signal wire falls with the linear size of the free core, while the free
+core falls with its square. Wire per unit area therefore rises by the
+square root of the ratio of free cores, by 17% at 52 steps and by 20% at
+51, and the 2.75 m of release 1.1 (run signoff_eco1) would become about
+2.35 m and 2.29 m.
+
+The first routed layout of release 1.0 used 97% of its adjusted capacity
+in its tightest area (``runs/routed_first.rst``). The overflowed edges of
+that route and of the trial route before it lay in open logic at least
+300 um from any macro, not beside the rows, at (1613, 1577) um and at
+(972, 1138) um (``runs/trial_route.rst``). Scaled by the rise in wire per
+unit area, that area would reach about 113% of its adjusted capacity at
+52 steps and 117% at 51 with the settings of release 1.0 (layer
+adjustments Metal2 0.65, Metal3 0.5, Metal4 0.15 and Metal5 0.15,
+placement density 0.60). The placement density of 0.60 is also only about
+3 points above the fill of the free core after routing at 51 steps. These
+settings are therefore not carried over.
+
+The size is chosen by a trial global route of release 1.1's netlist on both
+floorplans before the rest of the flow. The 51-step core is taken only if
+it routes without overflow and its setup at the slow corner is within reach
+of repair. Otherwise the core is 52 steps. The layer adjustments, the
+placement density and the settings of routability-driven placement are
+then derived by region from the trial's congestion map, and detailed
+routing starts only from a global route without overflow. The trial's
+overflow and congestion map for each size are recorded in its own run
+(compact_trial), and no result of it is assumed here.
