@@ -33,6 +33,7 @@ EQ_CONSTANTS ?=
 SIGNOFF_CONFIG = signoff/toulon_chip.toml
 SIGNOFF_CONFIG_ECO1 = signoff/toulon_chip_eco1.toml
 SIGNOFF_CONFIG_133 = signoff/toulon_chip_133.toml
+SIGNOFF_CONFIG_COMPACT = signoff/toulon_chip_compact.toml
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -41,6 +42,7 @@ include tools/tools.mk
 -include tools/power_sim.mk
 -include flow/eco1.mk
 -include flow/grade_133.mk
+-include flow/compact.mk
 -include tests/faults/faults.mk
 
 .PHONY: synth ci ci-bench ci-flow ci-early model-check cases
@@ -107,33 +109,40 @@ workload_bad:
 	@echo "workload_bad: failed as it must, on SLICES_PASSED and without a figure"
 
 # continuous integration
-# Four lanes run side by side: the sign-off bench of the newest RTL at the
+# Five lanes run side by side: the sign-off bench of the newest RTL at the
 # grade's period, the model and long-header runs with the design checks of
-# the releases, and the flows of release 1.0 and of the grade with the
-# checks on their placed designs. Every step runs, and the closing line
-# counts them. The longer bench runs on broken inputs, the letterbox and
-# the random-start reset runs are in make signoff.
+# the configurations, and the flows of release 1.0, of the grade and of the
+# compact outline with the checks on their placed designs. Every step runs,
+# each prints its time, and the closing line counts them. The longer bench
+# runs on broken inputs, the letterbox and the random-start reset runs are
+# in make signoff.
 CI_LANE_BENCH = ci-bench
-CI_LANE_MODEL = ci-design-1-0 ci-design-1-1 eco1-rtl-check model-check bench-windows workload_bad
-CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad $(CI_EQUIVALENCE) ci-early
+CI_LANE_MODEL = ci-design-1-0 ci-design-1-1 ci-design-1-3 eco1-rtl-check model-check bench-windows workload_bad
+CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad compact_utilization_bad $(CI_EQUIVALENCE) ci-early
 CI_LANE_GRADE = ci-grade-flow ci-grade-early
-CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW) $(CI_LANE_GRADE)
+CI_LANE_COMPACT = ci-compact-flow ci-compact-early
+CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW) $(CI_LANE_GRADE) $(CI_LANE_COMPACT)
 CI_LOGS = build/ci
 CI_FLOW_THREADS ?= 4
+CI_BENCH_JOBS ?= 8
 
-ci_lane = for step in $(1); do \
+ci_lane = lane_start=$$(date +%s); \
+	for step in $(2); do \
+	    step_start=$$(date +%s); \
 	    if $(MAKE) $$step FLOW_THREADS=$(CI_FLOW_THREADS) > $(CI_LOGS)/$$step.log 2>&1; then \
-	        echo "ci step passed: $$step"; touch $(CI_LOGS)/$$step.pass; \
-	    else echo "ci step failed: $$step"; tail -n 20 $(CI_LOGS)/$$step.log; fi; \
-	done
+	        echo "ci step passed: $$step ($$(( $$(date +%s) - step_start )) s)"; touch $(CI_LOGS)/$$step.pass; \
+	    else echo "ci step failed: $$step ($$(( $$(date +%s) - step_start )) s)"; tail -n 20 $(CI_LOGS)/$$step.log; fi; \
+	done; \
+	echo "ci lane $(1): $$(( $$(date +%s) - lane_start )) s"
 
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); \
-	( $(call ci_lane,$(CI_LANE_BENCH)) ) & \
-	( $(call ci_lane,$(CI_LANE_MODEL)) ) & \
-	( $(call ci_lane,$(CI_LANE_FLOW)) ) & \
-	( $(call ci_lane,$(CI_LANE_GRADE)) ) & \
+	( $(call ci_lane,bench,$(CI_LANE_BENCH)) ) & \
+	( $(call ci_lane,model,$(CI_LANE_MODEL)) ) & \
+	( $(call ci_lane,flow,$(CI_LANE_FLOW)) ) & \
+	( $(call ci_lane,grade,$(CI_LANE_GRADE)) ) & \
+	( $(call ci_lane,compact,$(CI_LANE_COMPACT)) ) & \
 	wait; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -145,13 +154,16 @@ ci:
 # the bench, coverage and mutants run on the newest RTL, release 1.1's, at
 # the grade's period; the benches of 1.0 and 1.1 at 120 MHz run in make signoff
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG_133) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG_133) --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out build/signoff_bench
 
 ci-design-1-0:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff_design_1_0
 
 ci-design-1-1:
 	signoff run $(SIGNOFF_CONFIG_ECO1) --only lock,design --out build/signoff_design_1_1
+
+ci-design-1-3:
+	signoff run $(SIGNOFF_CONFIG_COMPACT) --only lock,design --out build/signoff_design_1_3
 
 ci-flow: synth
 	$(MAKE) place
@@ -161,6 +173,16 @@ ci-grade-flow:
 	$(MAKE) grade-133-synth
 	$(MAKE) grade-133-place
 	$(MAKE) grade-133-placed-checks
+	$(MAKE) grade-133-check_floorplan
+
+ci-compact-flow:
+	$(MAKE) compact-synth
+	$(MAKE) compact-place
+	$(MAKE) compact-placed-checks
+	$(MAKE) compact-check_floorplan
+
+ci-compact-early:
+	signoff run $(SIGNOFF_CONFIG_COMPACT) --early $(COMPACT_DIR)/place/toulon_chip.def --out build/signoff_early_1_3
 
 ci-grade-early:
 	signoff run $(SIGNOFF_CONFIG_133) --early $(GRADE_133_DIR)/place/toulon_chip.def --out build/signoff_early_133

@@ -24,6 +24,14 @@ set extents [macro_extents]
 set core_macros [macro_core_side $extents]
 set core_side [expr {ceil(max($core_exact, $core_macros) / $core_grid) * $core_grid}]
 
+# a derivative's settings may fix the core in grid steps instead
+if {[info exists core_steps]} {
+  set core_side [expr {$core_steps * $core_grid}]
+  if {$core_side < $core_macros} {
+    error "floorplan: $core_steps steps give [format %.2f $core_side] um, the srams need [format %.2f $core_macros] um"
+  }
+}
+
 # pad ring depth from the I/O cells, the bond pad and the platform's seal ring offset
 set io_height [micron [[$db findMaster sg13g2_IOPadIn] getHeight]]
 set bondpad_size [micron [[$db findMaster $io_bondpad] getHeight]]
@@ -71,8 +79,8 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $mac
 
 set file [open $::env(FLOW_OUT)/floorplan.rpt w]
 puts $file [format "cell area %.0f um2, sram area %.0f um2" $cell_area $sram_area]
-puts $file [format "core side %.2f um from the rule, %.2f um for the srams, %.2f um on the grid" \
-  $core_exact $core_macros $core_side]
+puts $file [format "core side %.2f um from the rule, %.2f um for the srams, %.2f um on the grid%s" \
+  $core_exact $core_macros $core_side [expr {[info exists core_steps] ? " ($core_steps steps, set)" : ""}]]
 puts $file [format "io offset %.1f, io height %.1f, ring gap %.1f um" $io_offset $io_height $ring_gap]
 puts $file [format "die %.0f x %.0f um, core %.2f %.2f %.2f %.2f" $die_side $die_side $core_llx $core_lly $core_urx $core_ury]
 puts $file [format "utilization %.3f" [expr {($cell_area + $sram_area) / (($core_urx - $core_llx) * ($core_ury - $core_lly))}]]

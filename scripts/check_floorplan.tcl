@@ -1,5 +1,8 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $root/$::env(FLOW_SETTINGS)
+}
 if {[info exists ::env(CHECK_DEF)]} {
   set def_file $::env(CHECK_DEF)
 } else {

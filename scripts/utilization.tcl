@@ -1,5 +1,8 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $root/$::env(FLOW_SETTINGS)
+}
 
 foreach lef $lef_files {
   read_lef $lef
