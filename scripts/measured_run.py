@@ -151,12 +151,14 @@ def main():
     child = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT if output else None,
                              start_new_session=True)
 
+    stopped = []
+
     def stop(signum, _frame):
+        stopped.append(signum)
         try:
             os.killpg(child.pid, signal.SIGTERM)
         except ProcessLookupError:
             pass
-        raise SystemExit(128 + signum)
 
     signal.signal(signal.SIGTERM, stop)
     signal.signal(signal.SIGINT, stop)
@@ -197,7 +199,8 @@ def main():
         output.close()
 
     lines = [f"part {args.label}: wall {wall:.0f} s ({wall / 60:.1f} min), exit {status}"
-             + (f", waited {waited:.0f} s for a slot" if args.slots else "")]
+             + (f", waited {waited:.0f} s for a slot" if args.slots else "")
+             + (f", stopped by signal {stopped[0]}" if stopped else "")]
     lines.append(f"part {args.label}: peak resident {gb(peak)} at {peak_at / 60:.1f} min; largest then: "
                  + ", ".join(f"{comm} {gb(rss)}" for rss, comm in peak_top))
     if peak_parts:
@@ -210,7 +213,7 @@ def main():
     if least_available is not None:
         lines.append(f"part {args.label}: least memory available on the machine {gb(least_available * 1024)}"
                      f" ({samples} samples every {args.interval:g} s)")
-    verdict = 0 if status == 0 else (status if status > 0 else 128 - status)
+    verdict = 0 if status == 0 and not stopped else (status if status > 0 else 128 - status) or 128 + stopped[0]
     if kills_before is None or kills_after is None:
         lines.append(f"part {args.label}: FAIL: the machine gives no count of out-of-memory kills "
                      f"({args.vmstat}), so a killed process could pass unseen")
