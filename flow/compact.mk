@@ -53,7 +53,7 @@ trial_summary: $(FLOW_BUILD)/global_route/toulon_chip.def $(FLOW_BUILD)/congesti
 	@cat $(FLOW_BUILD)/floorplan/floorplan.rpt | head -5
 	@grep -E "^(worst slack|tns)" $(FLOW_BUILD)/place/timing.rpt | sed 's/^/placed: /'
 	@grep -E "^(worst slack|tns)" $(FLOW_BUILD)/global_route/global_route.rpt | sed 's/^/global route: /'
-	@grep -E "GRT-0018|Total wirelength|Final congestion|overflow" $(FLOW_BUILD)/global_route/global_route.log | tail -n 12
+	@grep -E "GRT-9038|GRT-9011|GRT-0018|^Total " $(FLOW_BUILD)/global_route/global_route.log | tail -n 5
 	@cat $(FLOW_BUILD)/congestion/congestion_map.txt
 
 # The derivative's utilization range must refuse a layout outside it:
