@@ -49,5 +49,7 @@ grade_133_layout, second   133, routed       +0.061    0.000      n/a     n/a   
 grade_133_layout, third    133, routed       +0.099    0.000      +0.119  n/a       0      896,239
 signoff_133                sign-off 1.2      +0.087    0.000      +0.106  n/a       0      896,240
 release_1_2                release, pass     +0.087    0.000      +0.106  n/a       0      896,240
-make_signoff               all three, part   n/a       n/a        n/a     n/a       n/a    n/a
+make_signoff, e2fa4ff      all three, part   n/a       n/a        n/a     n/a       n/a    n/a
+make_signoff, 8452beb      stopped, lock     n/a       n/a        n/a     n/a       n/a    n/a
+make_signoff, 60819c1      all three, pass   +0.087    0.000      +0.106  n/a       0      n/a
 =========================  ================  ========  =========  ======  ========  =====  ==========

@@ -84,10 +84,11 @@ Closed:
 - Hand-off views of all three releases, not committed.
 - Release rebuilds and `make release-digests`, seen failing on a changed flow setting (`release_rebuild`).
 - Scan bench strobe at 35 ns, sequencer broken input (`make sequencer_bad`), reset runs from random starts (`make resets_random`).
+- `make signoff` from a clean clone of 60819c1 ended with exit 0 in 4.6 hours: `SIGNOFF PASS` for 1.0, 1.1 and 1.2, every own check passed, every `*_bad` target failing as it must, release digests 27 of 27, bench runs passed (`make_signoff`).
+- Review rows E1 to E10 (plan for row B4 and for release 1.1) and G1 to G4 (compact outline) in the design review.
 
 Open:
 
-- `make signoff` ran once end to end from a clean clone of e2fa4ff (`make_signoff`) without three verdicts of its own: after an out-of-memory kill the sign-off runs of 1.0 and the grade were stopped by hand. 1.1 ended `SIGNOFF PASS`, and every layout, digest, bench run and own check passed.
 - The grade's setup slack is +0.087 ns against +0.546 ns for 1.1.
 - u_nnz_in also feeds syntax decoder registers up to 476 um away, at 0.99 ns of slack.
 - The layout flow of 1.0 and 1.1 times func only until the test modes are read behind the clock tree.
@@ -135,8 +136,12 @@ configuration, followed by its own checks (`make own-checks`,
 bench runs (`sequencer_bad`, `bench-letterbox`, `resets_random`). The own
 checks are `check_routed`, `four_state`, `scan_sim`, `clock_check`,
 `hold_share`, `utilization`, `tm2_spacing`, `pad_straps`, `ir_func` and
-`ir_shift`. At most `SIGNOFF_RUNS` sign-off runs (2) go at once, on
-`SIGNOFF_JOBS` cores (6) each. The own checks come with eight `*_bad`
+`ir_shift`. Every part is measured (wall time, peak memory by check,
+least memory left), and a part during which the kernel killed a process
+for lack of memory fails. At most `SIGNOFF_RUNS` sign-off runs (2) go at
+once, on `SIGNOFF_JOBS` cores (6) each, since one run peaks at 18 to
+21 GB of the machine's 48 GB; on 15 cores the whole run takes about 4.6
+hours (`make_signoff`). The own checks come with eight `*_bad`
 targets, which pass only when their check fails on a broken input. A
 failing own check counts as open only while `signoff/pending` lists it.
 The release runs take the same build and admit nothing open:
