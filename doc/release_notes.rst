@@ -500,6 +500,11 @@ not in CI.
      - 14 in four lanes
      - 43.5 minutes, with a sign-off run and the stricter antenna deck
        beside it (``ci: 14 passed, 0 failed in 2611 s``)
+   * - d8694d3
+     - 18 in five lanes
+     - 55.4 minutes, on an idle machine (``ci: 18 passed, 0 failed in
+       3326 s``, record ``ci_rehearsal``); every lane but the sign-off
+       bench within 8.1 minutes
 
 The target is about 20 minutes and is not met. At bd3b863 the bench lane
 (bench 21 minutes, then coverage and mutants) and the model lane with its
@@ -509,14 +514,11 @@ within 3 minutes. No rehearsal ran on an idle machine at that commit.
 Open items
 ----------
 
-- ``make signoff`` ran once end to end from a clean clone of e2fa4ff
-  (record ``make_signoff``). The three layouts, the release digests (18 of
-  18), the bench runs and the own checks of all three layouts passed. Its
-  sign-off runs of 1.0 and of the grade were stopped by hand to let the
-  release run of 1.2 finish, after the machine ran out of memory with four
-  sign-off runs at once, so it did not end with three verdicts of its own.
-  Its sign-off of 1.1 ended ``SIGNOFF PASS`` with 32 passed, and the own
-  checks of 1.1 passed as well.
+- ``make signoff`` ended with exit 0 from a clean clone of 60819c1 in
+  4.6 hours (record ``make_signoff``): ``SIGNOFF PASS`` for 1.0, 1.1 and
+  1.2, every own check passed, release digests 27 of 27. It is closed;
+  its earlier runs of e2fa4ff (out of memory) and 8452beb (lock) are in
+  the same record.
 - The grade's setup slack is +0.087 ns in sign-off, against +0.546 ns for
   1.1. The repairs aimed at 0.3 ns and stopped at the SRAM reads and the
   long decode cones. No RTL change, useful skew or placement fence was
@@ -559,8 +561,10 @@ Open items
   Targets).
 - The own checks run under ``make signoff``, not in CI, since they need
   the routed layout.
-- CI takes 43.5 minutes (rehearsal of bd3b863, beside a sign-off run)
-  against about 20 asked. The lane of the sign-off bench with coverage and
-  mutants and the model lane with its two bench builds each take about 42
-  minutes there, and the flow lanes end within 3 minutes. No rehearsal ran
-  on an idle machine this time (3f08530 took 36.0 minutes idle).
+- CI takes 55.4 minutes on an idle machine (record ``ci_rehearsal``,
+  d8694d3) against about 20 asked. The lane of the sign-off bench with
+  coverage and mutants takes all of it: the sign-off command builds the
+  locked testbench at its own optimization level, about 13.5 minutes a
+  build, for the bench, coverage, mutants and the bit-window benches. The
+  other lanes end within 8.1 minutes, since the project's own bench
+  builds compile unoptimized.

@@ -52,4 +52,5 @@ release_1_2                release, pass     +0.087    0.000      +0.106  n/a   
 make_signoff, e2fa4ff      all three, part   n/a       n/a        n/a     n/a       n/a    n/a
 make_signoff, 8452beb      stopped, lock     n/a       n/a        n/a     n/a       n/a    n/a
 make_signoff, 60819c1      all three, pass   +0.087    0.000      +0.106  n/a       0      n/a
+ci_rehearsal               CI, 55.4 min      n/a       n/a        n/a     n/a       n/a    n/a
 =========================  ================  ========  =========  ======  ========  =====  ==========

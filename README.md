@@ -102,7 +102,8 @@ Open:
 - The RTL check of 1.0 leaves 8 of 24,412 compare points to 20,000 random cycles.
 - The cell count is over the planned 45,000 in every release.
 - The own checks run under `make signoff`, not in CI, since they need the routed layout.
-- CI takes 43.5 minutes (rehearsal of bd3b863, beside a sign-off run) against about 20 asked.
+- CI takes 55 minutes idle (`ci_rehearsal`, d8694d3) against about 20 asked. Every lane but the sign-off bench ends within 8.1 minutes; the bench lane is the sign-off command's own builds of the locked testbench, whose main initial block compiles to one function of about 335,000 lines (about 13.5 minutes each at its optimization level, built again for coverage, mutants and the two bit-window benches).
+- The compact derivative (release 1.3) is configured and placed in CI at 52 steps, but not yet routed, signed off or released.
 
 ## Build, test and sign-off
 
@@ -119,10 +120,18 @@ Test command (what CI runs):
 
     make ci
 
-It runs four lanes side by side (bench, model, and the flows of 1.0 and
-of the grade through placement) and ends with a line `ci: N passed, N failed in S s` (`ci: 14 passed, 0 failed in 2611 s` for
-bd3b863 on a clean clone with an empty HOME, beside a sign-off run and
-the stricter antenna deck).
+It runs five lanes side by side and ends with a line `ci: N passed, N
+failed in S s`. The idle rehearsal of d8694d3 (clean clone, empty HOME,
+`CI=true`, nothing else on the machine) ended `ci: 18 passed, 0 failed in
+3326 s` (`ci_rehearsal`):
+
+| Lane | Steps | Time |
+|---|---|---|
+| bench | sign-off bench, coverage and mutants of 1.1's RTL at 7.5 ns | 3,326 s |
+| model | design checks of 1.0, 1.1 and 1.3, the ECO's patched copies, the reference model, the bench at bit windows 48 and 64, the held workload | 487 s |
+| flow | 1.0 through placement, placed and floorplan checks with their bad inputs, the derivative's range on 1.0, the equivalence proof, early sign-off | 222 s |
+| grade | 1.2 through placement, placed and floorplan checks, early sign-off | 155 s |
+| compact | 1.3 through placement at 52 steps, placed and floorplan checks, early sign-off | 148 s |
 
 Sign-off from a clean checkout:
 
