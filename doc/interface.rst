@@ -386,7 +386,10 @@ Registers are 32 bits wide. Bits not listed read 0.
        of VIDEO_PID or video_enable counts here)
    * - 0x1B
      - OVERFLOWS
-     - records or packets lost to a full FIFO or buffer
+     - one for each video packet that loses records to a full input FIFO,
+       and one for each passed packet that finds no free slot; packets
+       that arrive while the break waits for a free word are lost under
+       the same count
    * - 0x1C
      - SLICES_PASSED
      - slices that would have been re-encoded and were passed byte for

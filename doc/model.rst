@@ -126,7 +126,9 @@ No.    name in the model      counts
                               adaptation_field_length (video PID)
 0x1A   parse_errors           syntax errors in parameter sets, slice headers and slice data,
                               and breaks that reach the parser while it is not discarding
-0x1B   overflows              packets of ``overflow_packets``
+0x1B   overflows              one for each video packet that loses records to a full input
+                              FIFO, those of ``overflow_packets`` (the model's output buffer
+                              never overflows)
 0x1C   backlog_slices         slices passed under backlog, those of ``backlog_passes``
 =====  =====================  ==================================================================
 
@@ -314,11 +316,12 @@ NAL parser
   its picture parameter set has num_slice_groups_minus1 0.
 
   The slice header of a re-encoded slice fails on an Exp-Golomb prefix
-  over 32 zeros, a read past the end of its NAL unit, slice_type over 9,
-  pic_parameter_set_id over 255, first_mb_in_slice outside the picture,
-  num_ref_idx_l0_active_minus1 over 15, modification_of_pic_nums_idc over
-  3, memory_management_control_operation over 6, SliceQPY outside 0 to 51,
-  disable_deblocking_filter_idc over 2, or a header unit over 512 tokens.
+  over 32 zeros, a read past the end of its NAL unit, first_mb_in_slice
+  outside the picture, num_ref_idx_l0_active_minus1 over 15,
+  modification_of_pic_nums_idc over 3, memory_management_control_operation
+  over 6, SliceQPY outside 0 to 51, disable_deblocking_filter_idc over 2,
+  or a header unit over 512 tokens. slice_type over 9 and
+  pic_parameter_set_id over 255 fail the header of every slice.
   A failure in a NAL unit that a break cut counts no parse error of its
   own, because the break counts one.
 

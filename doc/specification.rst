@@ -511,33 +511,33 @@ R = 256 x (17 - m), and a one-slice picture of that many macroblocks or
 more is never re-encoded. A one-slice 1280x720 P picture that ends with
 a run of N P_Skip keeps the parser for 30 x N cycles while the next
 picture arrives, and the next picture is passed when its slice header
-finds more words held than the limit. In the model behind the last
-column of the table below each picture starts a packet of its own, the
-last packet of the picture before lands as the parser starts its tail of
-N P_Skip, and the bytes behind its
-slice header in that packet make about 20 words (184 bytes less a 19-byte
-PES header, a 6-byte access unit delimiter, a 12-byte picture timing SEI
-and a 10-byte slice header with its start code, 137 bytes). Each later
-packet adds 184 / 7 = 26.3 words. With video packets 8,820 cycles apart,
-each whole within 1,200, the j-th packet after the header's has landed
-when 30 x N reaches (j + 1) x 8,820 + 1,200. Setting 0 needs two such
-packets (20 + 2 x 26.3 > 64), so N = 922, and setting 1 needs one
-(20 + 26.3 > 36), so N = 628. Where the next slice header shares the
-last packet of the tail (several pictures in one PES packet), one
-interval less is needed, 628 and 334 P_Skip. A source in bursts with
-n = 2, which also needs setting 1, can send video packets back to back,
-which takes one interval off again: 334 P_Skip with the header in a
-packet of its own and 40 with a shared one. At settings 2 and 3 the next
-picture is passed after any tail. A 2.35:1 picture letterboxed in
-1280x720 ends with five rows of P_Skip (400, 12,000 cycles). The bar
-alone passes the next picture at setting 1 only for a shared packet or
-packets back to back. The figures count only the P_Skip that the parser
-works through after the last packet has landed, and that packet also
-carries the active macroblocks ahead of the bar. In case letterbox
-(bench run pcr_pids, run record "Arrival modes and backlog margin
-cases") they add about 9,000 cycles to the 11,970 of the bar, so the next
-picture is passed at setting 1 with its header in a packet of its own and
-video packets 73.5 us apart. A passed picture is not re-tested and leaves
+finds more words held than the limit. The tail waits for the next video
+packet, because the end of a NAL unit is known only from the bytes after
+it, so the last bytes of every picture wait for the next video packet. In
+the model behind the last column of the table below each picture starts a
+packet of its own, so the tail starts as the packet with the next slice
+header lands. The bytes behind that slice header in its packet make about
+20 words (184 bytes less a 19-byte PES header, a 6-byte access unit
+delimiter, a 12-byte picture timing SEI and a 10-byte slice header with
+its start code, 137 bytes). Each later packet adds 184 / 7 = 26.3 words.
+With video packets 8,820 cycles apart, each whole within 1,200, the j-th
+packet after the header's has landed when 30 x N reaches j x 8,820 +
+1,200. Setting 0 needs two such packets (20 + 2 x 26.3 > 64), so N = 628,
+and setting 1 needs one (20 + 26.3 > 36), so N = 334. A slice header in
+the last packet of the tail (several pictures in one PES packet) starts
+the tail in the same way and gives the same figures. A source in bursts
+with n = 2, which also needs setting 1, can send video packets back to
+back, which takes one interval off: 40 P_Skip. At settings 2 and 3 the
+next picture is passed after any tail. The model counts whole packets,
+while the words are counted as they land, so the next picture is passed
+from a shorter tail. In a bench measurement of release 1.1 (1280x720 at
+identity settings, each picture starting a packet of its own, video
+packets 73.5 us apart) it was passed from about 560 to 620 P_Skip at
+setting 0 and about 250 to 300 at setting 1. A 2.35:1 picture
+letterboxed in 1280x720 ends with five rows of P_Skip (400, 12,000
+cycles), so its bar passes the next picture at setting 1 and not at
+setting 0, as case letterbox shows (run record "Arrival modes and
+backlog margin cases"). A passed picture is not re-tested and leaves
 the FIFO at about 1.4 cycles a byte, so the picture after it starts with few
 words held and at most every second picture is passed in this way.
 
@@ -557,7 +557,7 @@ words held and at most every second picture is passed in this way.
      - R of 4,352 or more, so one-slice 1280x960 and larger pictures
      - Proven below 755 and in bands to 2,320. The rest up to 4,351
        rests on the mixes found, except 4,094, 4,095 and 4,337 to 4,351.
-     - 922 P_Skip (628)
+     - 628 P_Skip
    * - 1
      - n = 1 with any byte timing, n = 2 in bursts
      - 428 and 36 words
@@ -565,7 +565,7 @@ words held and at most every second picture is passed in this way.
      - Proven below 1,009 and in bands to 2,574 (755 and 2,320 in
        bursts). The rest up to 4,095 rests on the mixes found, except
        4,094 and 4,095 in bursts.
-     - 628 P_Skip (334), and 334 (40) with n = 2 in bursts
+     - 334 P_Skip, and 40 with n = 2 in bursts
    * - 2
      - n = 2 with any byte timing, n = 3 in bursts
      - 400 and 8 words
@@ -582,8 +582,7 @@ words held and at most every second picture is passed in this way.
 The proven column is for a source at the setting it needs. A source
 run one setting above its need has the ranges of the table of values
 of R above, R = 3,600 among them, and two settings above nearly every R.
-In the last column the figure in parentheses is for a header that shares
-the tail's packet. The figures of the settings come from
+The figures of the settings come from
 ``scripts/backlog_margins.py``. It first repeats the count of release 1.0
 at 9,024 cycles (142,270 against 143,184 at R = 3,600, failing first at
 R = 1,791) as a check of its cycle model, then checks the count against a

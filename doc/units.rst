@@ -140,8 +140,9 @@ u_es_in (512 x 64, owner nal_parser, writer ts_demux)
 
   A word is closed when it holds seven bytes, when the tag changes, or when
   a PES header ends. When the FIFO is full, the record is dropped, a break
-  is queued in its place as soon as a word is free, and the overflow counter
-  counts.
+  is queued in its place as soon as a word is free, and OVERFLOWS counts
+  one for the video packet. Video packets that arrive before the break is
+  stored are dropped under the same count.
 
 u_out_buf (512 x 64, owner ts_packetizer)
   21 packet slots of 24 words at word address ``24 * slot``. Bytes are big
@@ -309,7 +310,9 @@ reads ahead from the start of an access unit to its first slice header
 before it forwards or drops the unit. When 2,048 bytes of the unit have been
 read ahead without a slice header, the unit is forwarded. A PES header is
 given to the first access unit that starts after it; a PES header followed
-by another before any access unit starts is discarded.
+by another before any access unit starts is discarded. For these rules a
+slice is a NAL unit of type 1, 2 or 5 (partition A carries the slice
+header). Partitions B and C join the unit in progress.
 
 Slices are re-encoded when they are P or I slices of a PPS with
 entropy_coding_mode_flag 0 and transform_8x8_mode_flag 0, of an SPS with

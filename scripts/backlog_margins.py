@@ -260,9 +260,9 @@ def static_tail(margin, apart):
         later += 1
     if later == 0:
         return 'any (%d words behind the header)' % held
-    own = math.ceil(((later + apart) * INTERVAL + BURST) / SKIP)
-    shared = math.ceil(((later + apart - 1) * INTERVAL + BURST) / SKIP)
-    return '%d, %d shared' % (own, shared)
+
+    # the tail's last bytes wait for the packet with the next slice header
+    return '%d' % math.ceil(((later + apart - 1) * INTERVAL + BURST) / SKIP)
 
 
 def settings():
@@ -276,8 +276,8 @@ def settings():
               % (margin, 'k + %d' % (2 + margin), limit(0, margin),
                  words if words >= 0 else 'passed', passed_from(margin),
                  static_tail(margin, 1), static_tail(margin, 0) if margin else 'n/a'))
-    print('  (tails in P_Skip of the picture before; "shared" when the next')
-    print('  slice header is in the last packet of the tail)')
+    print('  (tails in P_Skip of the picture before, from the packet with the')
+    print('  next slice header, whole packets)')
     print()
 
 
