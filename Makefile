@@ -34,6 +34,8 @@ SIGNOFF_CONFIG = signoff/toulon_chip.toml
 SIGNOFF_CONFIG_ECO1 = signoff/toulon_chip_eco1.toml
 SIGNOFF_CONFIG_133 = signoff/toulon_chip_133.toml
 SIGNOFF_CONFIG_COMPACT = signoff/toulon_chip_compact.toml
+SIGNOFF_CONFIG_MEND = signoff/toulon_chip_mend.toml
+SIGNOFF_CONFIG_MEND_133 = signoff/toulon_chip_mend_133.toml
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -43,6 +45,7 @@ include tools/tools.mk
 -include flow/eco1.mk
 -include flow/grade_133.mk
 -include flow/compact.mk
+-include flow/mend.mk
 -include tests/faults/faults.mk
 
 .PHONY: synth ci ci-bench ci-flow ci-early model-check cases
@@ -109,19 +112,21 @@ workload_bad:
 	@echo "workload_bad: failed as it must, on SLICES_PASSED and without a figure"
 
 # continuous integration
-# Five lanes run side by side: the sign-off bench of the newest RTL at the
-# grade's period, the model and long-header runs with the design checks of
-# the configurations, and the flows of release 1.0, of the grade and of the
-# compact outline with the checks on their placed designs. Every step runs,
+# Six lanes run side by side: the sign-off bench of the newest RTL, release
+# 1.4's, at 133 MHz, the model and long-header runs with the design checks
+# of the configurations, and the flows of release 1.0, of the grade, of the
+# compact outline and of release 1.4 with the checks on their placed
+# designs. Every step runs,
 # each prints its time, and the closing line counts them. The longer bench
 # runs on broken inputs, the letterbox and the random-start reset runs are
 # in make signoff.
 CI_LANE_BENCH = ci-bench
-CI_LANE_MODEL = ci-design-1-0 ci-design-1-1 ci-design-1-3 eco1-rtl-check model-check bench-windows workload_bad
+CI_LANE_MODEL = ci-design-1-0 ci-design-1-1 ci-design-1-2 ci-design-1-3 ci-design-1-4 eco1-rtl-check model-check bench-windows workload_bad
 CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad compact_utilization_bad $(CI_EQUIVALENCE) ci-early
 CI_LANE_GRADE = ci-grade-flow ci-grade-early
 CI_LANE_COMPACT = ci-compact-flow ci-compact-early
-CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW) $(CI_LANE_GRADE) $(CI_LANE_COMPACT)
+CI_LANE_MEND = ci-mend-flow ci-mend-early
+CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW) $(CI_LANE_GRADE) $(CI_LANE_COMPACT) $(CI_LANE_MEND)
 CI_LOGS = build/ci
 CI_FLOW_THREADS ?= 4
 CI_BENCH_JOBS ?= 8
@@ -143,6 +148,7 @@ ci:
 	( $(call ci_lane,flow,$(CI_LANE_FLOW)) ) & \
 	( $(call ci_lane,grade,$(CI_LANE_GRADE)) ) & \
 	( $(call ci_lane,compact,$(CI_LANE_COMPACT)) ) & \
+	( $(call ci_lane,mend,$(CI_LANE_MEND)) ) & \
 	wait; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -151,16 +157,22 @@ ci:
 	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
-# the bench, coverage and mutants run on the newest RTL, release 1.1's, at
-# the grade's period; the benches of 1.0 and 1.1 at 120 MHz run in make signoff
+# the bench, coverage and mutants run on the newest RTL, release 1.4's, at
+# 133 MHz; the other benches run in make signoff
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG_133) --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG_MEND_133) --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out build/signoff_bench
 
 ci-design-1-0:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff_design_1_0
 
 ci-design-1-1:
 	signoff run $(SIGNOFF_CONFIG_ECO1) --only lock,design --out build/signoff_design_1_1
+
+ci-design-1-2:
+	signoff run $(SIGNOFF_CONFIG_133) --only lock,design --out build/signoff_design_1_2
+
+ci-design-1-4:
+	signoff run $(SIGNOFF_CONFIG_MEND) --only lock,design --out build/signoff_design_1_4
 
 ci-design-1-3:
 	signoff run $(SIGNOFF_CONFIG_COMPACT) --only lock,design --out build/signoff_design_1_3
@@ -180,6 +192,15 @@ ci-compact-flow:
 	$(MAKE) compact-place
 	$(MAKE) compact-placed-checks
 	$(MAKE) compact-check_floorplan
+
+ci-mend-flow:
+	$(MAKE) mend-synth
+	$(MAKE) mend-place
+	$(MAKE) mend-placed-checks
+	$(MAKE) mend-check_floorplan
+
+ci-mend-early:
+	signoff run $(SIGNOFF_CONFIG_MEND_133) --early $(MEND_DIR)/place/toulon_chip.def --out build/signoff_early_1_4
 
 ci-compact-early:
 	signoff run $(SIGNOFF_CONFIG_COMPACT) --early $(COMPACT_DIR)/place/toulon_chip.def --out build/signoff_early_1_3
@@ -213,6 +234,8 @@ SIGNOFF_OUT ?= build/signoff/toulon_chip
 OWN_CHECKS_DIR ?= $(FLOW_BUILD)/own_checks
 SIGNOFF_OUT_ECO1 ?= build/signoff/toulon_chip_eco1
 SIGNOFF_OUT_133 ?= build/signoff/toulon_chip_133
+SIGNOFF_OUT_MEND ?= build/signoff/toulon_chip_mend
+SIGNOFF_OUT_MEND_133 ?= build/signoff/toulon_chip_mend_133
 SIGNOFF_RUNS ?= 2
 SIGNOFF_JOBS ?= 6
 SIGNOFF_PARALLEL ?= 6
@@ -233,14 +256,15 @@ signoff_part = $(MEASURED) --label $(1) --summary $(MEASURE_DIR)/$(1).txt --outp
 layout_part = $(MEASURED) --label $(1) --summary $(MEASURE_DIR)/$(1).txt --output build/$(1).log -- $(2) \
 	|| { tail -n 30 build/$(1).log; exit 1; }
 
-.PHONY: signoff layout-1-0 layout-1-1 layout-1-2 signoff-1-0 signoff-1-1 signoff-1-2 signoff-digests
+.PHONY: signoff layout-1-0 layout-1-1 layout-1-2 layout-1-4 signoff-1-0 signoff-1-1 signoff-1-2
+.PHONY: signoff-1-4 signoff-1-4-120 signoff-digests
 .PHONY: bench-extras own-checks release-digests measured_run_bad
 BENCH_EXTRAS = sequencer_bad bench-letterbox resets_random
-SIGNOFF_LOGS = build/signoff.log build/signoff_eco1.log build/signoff_133.log
+SIGNOFF_LOGS = build/signoff.log build/signoff_eco1.log build/signoff_133.log build/signoff_mend_133.log build/signoff_mend.log
 signoff:
 	rm -rf $(MEASURE_DIR); mkdir -p $(MEASURE_DIR)
 	@start=$$(date +%s); status=0; \
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --output-sync=target signoff-1-0 signoff-1-1 signoff-1-2 signoff-digests bench-extras \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --output-sync=target signoff-1-0 signoff-1-1 signoff-1-2 signoff-1-4 signoff-1-4-120 signoff-digests bench-extras \
 	    || status=$$?; \
 	echo "make signoff: the parts"; cat $(MEASURE_DIR)/*.txt; \
 	for log in $(SIGNOFF_LOGS); do echo "$$log: $$(grep -h '^SIGNOFF' $$log 2>/dev/null || echo 'no verdict')"; done; \
@@ -256,6 +280,9 @@ layout-1-1: layout-1-0
 layout-1-2:
 	@$(call layout_part,layout-1-2,$(MAKE) grade-133)
 
+layout-1-4:
+	@$(call layout_part,layout-1-4,$(MAKE) mend)
+
 signoff-1-0: layout-1-0
 	@$(call signoff_part,signoff-1-0,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),build/signoff.log,own-checks)
 
@@ -265,6 +292,16 @@ signoff-1-1: layout-1-1
 # the grade's frozen pinout and outline are compared with release 1.1's layout
 signoff-1-2: layout-1-2 layout-1-1
 	@$(call signoff_part,signoff-1-2,$(SIGNOFF_CONFIG_133),$(SIGNOFF_OUT_133),build/signoff_133.log,grade-133-own-checks)
+
+# release 1.4's frozen pinout and outline are compared with the grade's
+# layout; its own checks run once, at 133 MHz, where its power is higher
+signoff-1-4: layout-1-4 layout-1-2
+	@$(call signoff_part,signoff-1-4,$(SIGNOFF_CONFIG_MEND_133),$(SIGNOFF_OUT_MEND_133),build/signoff_mend_133.log,mend-own-checks)
+
+signoff-1-4-120: layout-1-4 layout-1-2
+	@$(MEASURED) --label signoff-1-4-120 --summary $(MEASURE_DIR)/signoff-1-4-120.txt --output build/signoff_mend.log \
+	    --folder $(SIGNOFF_OUT_MEND) $(SIGNOFF_SLOTS) -- signoff run $(SIGNOFF_CONFIG_MEND) --out $(SIGNOFF_OUT_MEND) -j $(SIGNOFF_JOBS); \
+	status=$$?; $(SIGNOFF_SUMMARY) build/signoff_mend.log; exit $$status
 
 signoff-digests: layout-1-0 layout-1-1 layout-1-2
 	@$(MEASURED) --label release-digests --summary $(MEASURE_DIR)/release-digests.txt -- $(MAKE) release-digests
