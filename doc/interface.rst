@@ -69,7 +69,8 @@ Ports
      - 1
      - east
      - Forwarded output clock, core_clk / 4. Outputs change three core
-       cycles before its rising edge.
+       cycles before its rising edge, also when a core reset starts or
+       ends.
    * - ts_out_valid
      - out
      - 1
@@ -283,6 +284,9 @@ Registers are 32 bits wide. Bits not listed read 0.
      - RW
      - 0x00000003
      - [0] video_enable: rebuild the video PID (0 passes it unchanged).
+       When it goes to 0, a partly filled rebuilt packet is completed with
+       stuffing and leaves ahead of the first packet of the video PID that
+       passes unchanged.
        [1] skip_enable: convert coded macroblocks to P_Skip. [8] core soft
        reset, held while 1. [9] ts_in soft reset, held while 1.
        [13:12] backlog_margin: video packets added to the backlog test

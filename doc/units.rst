@@ -94,8 +94,12 @@ stream                          from, to                    payload
   tag 0: output elementary-stream byte. tag 1: PES header byte (the
   packetizer starts a new PES packet at the first tag-1 byte after a tag-0
   byte, and zeroes PES_packet_length). Tags 2 and 3 are not used. A partly
-  filled video packet leaves only when the next PES header arrives; it is
-  then completed with adaptation-field stuffing.
+  filled video packet is completed with adaptation-field stuffing and
+  leaves when the next PES header arrives, or when the last byte of a
+  packet of its PID arrives on ``pass_byte``, as after video processing is
+  switched off or VIDEO_PID is changed. It then leaves ahead of that
+  packet. An adaptation-only packet built from a video packet with a PCR
+  does not complete it.
 
 Signal names
 ------------
@@ -387,4 +391,6 @@ Transport rules
   the packet before it is completed with an adaptation field of stuffing
   (length 1 holds only the flags byte 0x00; length 0 is used for a single
   stuffing byte). VIDEO_PID and the enable bit are read at each packet
-  start; a change sends a break.
+  start; a change sends a break. A rebuilt video packet left open by the
+  change is completed and leaves ahead of the first packet of its PID
+  that passes unchanged.
