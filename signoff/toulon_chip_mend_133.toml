@@ -208,5 +208,5 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "ports, pins, pin_order and outline: release 1.4 keeps the package, pad ring and die of releases 1.0 to 1.2, so their boards take it unchanged"
 
 [[fault]]
-patch = "tests/faults/backlog_margin_term.patch"
+patch = "tests/faults/backlog_margin_term_mend.patch"
 fails = "bench"
