@@ -249,8 +249,11 @@ Transport input and demultiplexer
 NAL parser
   A start code is a 0x01 byte after at least two zero bytes, with a zero
   count that restarts at the byte after each start code. All the zero
-  bytes before the 0x01 belong to the start code. A NAL unit cut by a
-  break ends before the zero bytes that precede the break.
+  bytes before the 0x01 belong to the start code. For a re-encoded slice
+  the zero bytes ahead of the last three leave unchanged before its header
+  unit and do not count into the header unit's 512 tokens, so a run of up
+  to 65,000 zero bytes leaves the slice re-encoded. A NAL unit cut by a break ends
+  before the zero bytes that precede the break.
 
   After reset the parser discards records until a complete PES header.
   After a break, or a syntax error in slice data, it discards records until

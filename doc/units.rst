@@ -346,8 +346,10 @@ PES header
   unit of the access unit that it belongs to.
 
 Re-encoded slice
-  Header unit: BYTES (start code and NAL header byte), RBSP_BEGIN, SLICE,
-  PICTURE, BITS (every slice-header bit after the NAL header byte), END.
+  Zero bytes of the start code ahead of its last three leave first, as BYTES
+  tokens in units of at most 500 tokens. Header unit: BYTES (the last three
+  zero bytes, 0x01 and the NAL header byte), RBSP_BEGIN, SLICE, PICTURE,
+  BITS (every slice-header bit after the NAL header byte), END.
   Then one unit for each macroblock of the slice, skipped ones included, in
   address order. Then a unit with RBSP_END and END. The encoder writes an
   mb_skip_run before each coded macroblock of a P slice (and at RBSP_END
