@@ -98,6 +98,30 @@ bench-letterbox:
 	    tb/run.sh '+test=letterbox +seed=13 +release=1.1 +cases_root=tests/cases_133/ +period_ns=7.5'
 	grep -h '^letterbox: ' build/bench_letterbox_133/run.*.log
 
+# The three longest tests of release 1.4's mend run outside the sign-off
+# bench, at both clocks, and all ten must fail on release 1.1's RTL, the
+# faults that they were written for.
+MEND_LONG = parser_pes_rewalk:21 parser_header_limit:25 parser_zero_runs:26
+MEND_TESTS = parser_pes_rewalk:21 parser_pes_pending:22 parser_pes_full:23 parser_nal_4k:24 parser_header_limit:25 \
+	parser_zero_runs:26 output_break_resync:41 output_far_slice:42 output_video_off:43 output_soft_reset:44
+
+.PHONY: bench-mend bench-mend-before
+mend_run = '+test=$(word 1,$(subst :, ,$(1))) +seed=$(word 2,$(subst :, ,$(1))) +release=$(2)$(3)'
+bench-mend:
+	DESIGN=mend/toulon_chip_mend.json OUT=build/bench_mend tb/run.sh $(foreach test,$(MEND_LONG),$(call mend_run,$(test),1.4))
+	DESIGN=mend/toulon_chip_mend_133.json OUT=build/bench_mend_133 \
+	    tb/run.sh $(foreach test,$(MEND_LONG),$(call mend_run,$(test),1.4, +cases_root=tests/cases_133/ +period_ns=7.5))
+
+bench-mend-before:
+	@if DESIGN=eco/toulon_chip_eco1.json OUT=build/bench_mend_before \
+	    tb/run.sh $(foreach test,$(MEND_TESTS),$(call mend_run,$(test),1.1)) \
+	    > build/bench_mend_before.txt; then echo "bench-mend-before: release 1.1 passed them all"; exit 1; fi
+	@cat build/bench_mend_before.txt
+	@failed=$$(grep -c 'BENCH FAIL: [0-9]* errors in test ' build/bench_mend_before.txt); \
+	if [ "$$failed" -ne $(words $(MEND_TESTS)) ]; then \
+	    echo "bench-mend-before: $$failed of $(words $(MEND_TESTS)) tests failed on release 1.1"; exit 1; fi; \
+	echo "bench-mend-before: all $(words $(MEND_TESTS)) tests fail on release 1.1, as they must"
+
 # The workload figure counts only for a re-encoded row. A broken input, the
 # workload held behind an all-skip picture so that its slice is passed, must
 # fail the workload run on SLICES_PASSED and print no figure.
@@ -121,7 +145,8 @@ workload_bad:
 # runs on broken inputs, the letterbox and the random-start reset runs are
 # in make signoff.
 CI_LANE_BENCH = ci-bench
-CI_LANE_MODEL = ci-design-1-0 ci-design-1-1 ci-design-1-2 ci-design-1-3 ci-design-1-4 eco1-rtl-check model-check bench-windows workload_bad
+CI_LANE_MODEL = ci-design-1-0 ci-design-1-1 ci-design-1-2 ci-design-1-3 ci-design-1-4 eco1-rtl-check model-check bench-windows workload_bad \
+	bench-mend bench-mend-before
 CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad compact_utilization_bad $(CI_EQUIVALENCE) ci-early
 CI_LANE_GRADE = ci-grade-flow ci-grade-early
 CI_LANE_COMPACT = ci-compact-flow ci-compact-early
@@ -259,7 +284,7 @@ layout_part = $(MEASURED) --label $(1) --summary $(MEASURE_DIR)/$(1).txt --outpu
 .PHONY: signoff layout-1-0 layout-1-1 layout-1-2 layout-1-4 signoff-1-0 signoff-1-1 signoff-1-2
 .PHONY: signoff-1-4 signoff-1-4-120 signoff-digests
 .PHONY: bench-extras own-checks release-digests measured_run_bad
-BENCH_EXTRAS = sequencer_bad bench-letterbox resets_random
+BENCH_EXTRAS = sequencer_bad bench-letterbox resets_random bench-mend bench-mend-before
 SIGNOFF_LOGS = build/signoff.log build/signoff_eco1.log build/signoff_133.log build/signoff_mend_133.log build/signoff_mend.log
 signoff:
 	rm -rf $(MEASURE_DIR); mkdir -p $(MEASURE_DIR)

@@ -477,70 +477,99 @@ arrival.hex       only in cases that depend on arrival: the bench's mode, its
                   hold time (ns after the first beat), closed by FFFFFFFF
 ================  ==========================================================
 
-==================  ==========================================================================
-case                purpose
-==================  ==========================================================================
-workload            one macroblock row of a 1280x720 P picture at about 185 bits per
-                    macroblock, for the throughput figure
-skip_r1             an input P_Skip after a converted macroblock, re-coded because its
-                    output predictor moved
-skip_ref            P_L0_16x16 with refIdx 1 and 2 near the skip predictor stay coded
-residual_drop       inter residual dropped above RESIDUAL_LEVEL, skip conversion disabled
-picture_drop        non-reference pictures with PES header, AUD and SEI dropped whole
-bframes             IBBP stream, B slices passed, non-reference B pictures dropped
-pcr                 PCR in video adaptation fields and in an adaptation-only packet
-passthrough         video processing disabled, every packet unchanged
-long_headers        idr_pic_id 65535, offset_for_non_ref_pic -2^31, 16-bit frame_num,
-                    level_prefix 15 to 17
-errors              ts_in_err, continuity gap, duplicate, sync error, short packet, corrupted
-                    slice
-big_sei             a 5,000-byte SEI ahead of a non-reference slice, forwarded after the
-                    read-ahead limit
-split_pes           one picture in two PES packets, the second header inside the access unit
-pps_drop            non-reference units that carry a new PPS, or an SPS with its extension,
-                    are forwarded over PICTURE_LEVEL; a reference picture uses the new PPS
-pes_stuffing        PES headers of 43 to 51 bytes that continue in a packet with an
-                    adaptation field
-scaling_lists       a High-profile SPS with scaling lists, sent again with other lists
-full_blocks         luma blocks at nC 0 and 1 with TotalCoeff 15 and 16 and three
-                    trailing ones
-slice_headers       P slice headers with ref_pic_list_modification and adaptive marking,
-                    dropped pictures with pred_weight_table, and ten slice header errors
-slice_data_errors   one slice data error in each picture, from mb_type to
-                    intra_chroma_pred_mode
-dense_blocks        coefficient blocks of every TotalCoeff and TrailingOnes at every nC
-                    range, long runs of zeros and chroma DC blocks of every coeff_token
-static_burst        twenty one-packet all-skip 1280x720 pictures and a 4.5 kB picture,
-                    played at 20 Mbit/s; the output is the same whichever slices the
-                    chip passes
-slice_backlog       a 1280x720 picture of three slices whose second slice starts behind a
-                    backlog and is passed, between two re-encoded slices
-recoded_skips       a 1280x720 slice in which every row below two set-up rows re-codes
-                    38 of its 79 input P_Skip (SKIP_DISTANCE 4)
-recoded_long        the same share at SKIP_DISTANCE 31, with mvd codes of 11 bits in
-                    both components
-recoded_far         input P_Skip re-coded through the zero rule of the skip predictor,
-                    with mvd from (-15,-15) to (-8000,-2000)
-recoded_starts      the layout of recoded_skips with I_16x16, P_L0_16x8 and P_8x8 at the
-                    row starts
-spread_overflow     a 17x15 slice of 55 P_Skip and 200 coded P_L0_16x16 started with 456
-                    words held, with one video packet spread over its interval and the
-                    next two in a burst; the second overflows u_es_in and access unit 2
-                    ends at the break
-spread_overflow_m1  the same input at backlog_margin 1, where the slice is passed
-control_write       two slices started with 443 words held, between the limits of
-                    backlog_margin 0 and 1; the margin is written to 1 during the first
-                    and only the second is passed
-multiplex           the slice of spread_overflow started with 398 words held, just inside
-                    the limit of backlog_margin 2, then a 3 MHz multiplex with video in
-                    five slots of six
-margin_limit        a 1280x720 slice from macroblock 17 (R = 3,583) in the layout of
-                    recoded_long, started with 64 words held, the limit of
-                    backlog_margin 1, under a byte clock of one packet every 8,820 cycles
-letterbox           three 2.35:1 pictures letterboxed in 1280x720, one slice each, video
-                    packets 73.5 us apart; the output is the same whichever slices are
-                    passed
-==================  ==========================================================================
+===================  ===========================================================================
+case                 purpose
+===================  ===========================================================================
+workload             one macroblock row of a 1280x720 P picture at about 185 bits per
+                     macroblock, for the throughput figure
+skip_r1              an input P_Skip after a converted macroblock, re-coded because its
+                     output predictor moved
+skip_ref             P_L0_16x16 with refIdx 1 and 2 near the skip predictor stay coded
+residual_drop        inter residual dropped above RESIDUAL_LEVEL, skip conversion disabled
+picture_drop         non-reference pictures with PES header, AUD and SEI dropped whole
+bframes              IBBP stream, B slices passed, non-reference B pictures dropped
+pcr                  PCR in video adaptation fields and in an adaptation-only packet
+passthrough          video processing disabled, every packet unchanged
+long_headers         idr_pic_id 65535, offset_for_non_ref_pic -2^31, 16-bit frame_num,
+                     level_prefix 15 to 17
+errors               ts_in_err, continuity gap, duplicate, sync error, short packet, corrupted
+                     slice
+big_sei              a 5,000-byte SEI ahead of a non-reference slice, forwarded after the
+                     read-ahead limit
+split_pes            one picture in two PES packets, the second header inside the access unit
+pps_drop             non-reference units that carry a new PPS, or an SPS with its extension,
+                     are forwarded over PICTURE_LEVEL; a reference picture uses the new PPS
+pes_stuffing         PES headers of 43 to 51 bytes that continue in a packet with an
+                     adaptation field
+scaling_lists        a High-profile SPS with scaling lists, sent again with other lists
+full_blocks          luma blocks at nC 0 and 1 with TotalCoeff 15 and 16 and three
+                     trailing ones
+slice_headers        P slice headers with ref_pic_list_modification and adaptive marking,
+                     dropped pictures with pred_weight_table, and ten slice header errors
+slice_data_errors    one slice data error in each picture, from mb_type to
+                     intra_chroma_pred_mode
+dense_blocks         coefficient blocks of every TotalCoeff and TrailingOnes at every nC
+                     range, long runs of zeros and chroma DC blocks of every coeff_token
+static_burst         twenty one-packet all-skip 1280x720 pictures and a 4.5 kB picture,
+                     played at 20 Mbit/s; the output is the same whichever slices the
+                     chip passes
+slice_backlog        a 1280x720 picture of three slices whose second slice starts behind a
+                     backlog and is passed, between two re-encoded slices
+recoded_skips        a 1280x720 slice in which every row below two set-up rows re-codes
+                     38 of its 79 input P_Skip (SKIP_DISTANCE 4)
+recoded_long         the same share at SKIP_DISTANCE 31, with mvd codes of 11 bits in
+                     both components
+recoded_far          input P_Skip re-coded through the zero rule of the skip predictor,
+                     with mvd from (-15,-15) to (-8000,-2000)
+recoded_starts       the layout of recoded_skips with I_16x16, P_L0_16x8 and P_8x8 at the
+                     row starts
+spread_overflow      a 17x15 slice of 55 P_Skip and 200 coded P_L0_16x16 started with 456
+                     words held, with one video packet spread over its interval and the
+                     next two in a burst; the second overflows u_es_in and access unit 2
+                     ends at the break
+spread_overflow_m1   the same input at backlog_margin 1, where the slice is passed
+control_write        two slices started with 443 words held, between the limits of
+                     backlog_margin 0 and 1; the margin is written to 1 during the first
+                     and only the second is passed
+multiplex            the slice of spread_overflow started with 398 words held, just inside
+                     the limit of backlog_margin 2, then a 3 MHz multiplex with video in
+                     five slots of six
+margin_limit         a 1280x720 slice from macroblock 17 (R = 3,583) in the layout of
+                     recoded_long, started with 64 words held, the limit of
+                     backlog_margin 1, under a byte clock of one packet every 8,820 cycles
+letterbox            three 2.35:1 pictures letterboxed in 1280x720, one slice each, video
+                     packets 73.5 us apart; the output is the same whichever slices are
+                     passed
+pes_rewalk           access units whose first zero byte lies in the PES packet before their own
+                     PES header, each followed by a second access unit in the same PES packet
+pes_rewalk_fifo      a 9x6 I picture of about 5,000 bytes in the PES packet after one that ends
+                     with two zero bytes, video packets 73.5 us apart at backlog_margin 0
+pes_rewalk_margin    a 9x6 I picture in two slices, the second its last macroblock (R = 1),
+                     after a PES packet that ends with two zero bytes, at backlog_margin 3
+pes_pending          PES packets with an access unit without a slice (parameter sets, an SEI,
+                     an AUD alone, or a slice whose header fails) alternate with PES packets
+                     that hold a picture
+pes_full             a 1280x720 picture of 3,600 P_Skip, then at once a PES packet with PTS and
+                     DTS whose two-row slice fills u_es_in to within a few words
+nal_4k               B slices of 4,097, 4,098 and 8,193 bytes, passed or dropped, each followed
+                     by an access unit that starts with an AUD, an SEI or its slice
+header_limit         P slices whose header units hold 512, 513 and 520 tokens through long
+                     lists of memory_management_control_operation 1
+zero_header          a non-reference P slice after a run of 3,208 zero bytes, paced,
+                     PICTURE_LEVEL 0; the run comes out unchanged and the slice is re-encoded
+zero_read_ahead      an AUD, an SEI, 5,040 zero bytes and a P slice in one PES packet, paced;
+                     the unit is forwarded once its read-ahead passes 2,048 bytes
+zero_runs            1,635 zero bytes ahead of an SEI that ends its PES packet, then a PES
+                     packet that starts with 1,873 zero bytes ahead of an AUD and a reference P
+                     slice
+output_break_resync  units of an AUD and a P slice; the last TS packet of every second unit is
+                     lost inside the suffix of a long mvd code, and the unit after it is
+                     re-encoded whole
+output_far_slice     P slices from macroblock 8,100, 8,111, 8,112, 8,113 and 8,130 to the end
+                     of an 80x102 picture, one picture each
+output_video_off     P pictures rebuilt, video_enable cleared, two pictures of the video PID
+                     passed unchanged, and video_enable set again ahead of new PES headers
+===================  ===========================================================================
 
 The bench plays a case's packets in bursts at 27 MHz unless its
 ``arrival.hex`` says otherwise: one packet every given interval, one packet

@@ -427,6 +427,11 @@ class Video:
         nal_type = header & 31
         rbsp, _ = bits.remove_emulation(body[1:])
         self.units.append((nal_type, nal_ref_idc, body))
+        # a delimiter after slice-less units ends their access unit, which
+        # takes the PES headers up to its start
+        if nal_type == 9 and self.prefix:
+            self.last_start = self.prefix[0][0]
+            self.prefix = []
         if nal_type not in (1, 5) and (self.prefix or nal_type in AU_STARTERS):
             self.prefix.append((self.offset, body))
         try:

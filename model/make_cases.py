@@ -41,6 +41,7 @@ class Builder:
         self.overflow_packets = ()
         self.timed_registers = ()
         self.arrival = None
+        self.schedule = ()
 
     def content(self, **options):
         return gen.Content(self.rng, **options)
@@ -1816,7 +1817,7 @@ def write_stream(path, data, title, masked=()):
 
 
 def expected_outputs(directory, beats, registers, backlog_passes=(), timed_registers=(),
-                     overflow_packets=()):
+                     overflow_packets=(), schedule=()):
     try:
         from model import trt
     except ImportError:
@@ -1824,6 +1825,7 @@ def expected_outputs(directory, beats, registers, backlog_passes=(), timed_regis
     config = trt.Config.from_registers(registers)
     config.backlog_passes = tuple(backlog_passes)
     config.overflow_packets = tuple(overflow_packets)
+    config.schedule = tuple(schedule)
     result = trt.run(beats, config)
     if timed_registers:
         same_either_way(beats, config, result, timed_registers)
@@ -1855,6 +1857,12 @@ def same_either_way(beats, config, result, timed_registers):
         raise ValueError('no slice to pass')
 
 
+def all_cases():
+    """The cases above and those of the parser and output tests, which build on this module."""
+    from model import cases_output, cases_parser
+    return {**CASES, **cases_parser.CASES, **cases_output.CASES}
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog='python3 -m model.make_cases')
     parser.add_argument('names', nargs='*', help='cases to write (default: all)')
@@ -1871,13 +1879,14 @@ def main(argv=None):
     if args.root is None and args.period_ns != 8.333:
         parser.error('cases for another period need a --root of their own')
     set_period(args.period_ns)
-    table = BAD_CASES if args.bad else CASES
+    table = BAD_CASES if args.bad else all_cases()
     for name in args.names or table:
         builder = table[name]()
         directory = os.path.join(args.root or ROOT, name)
         beats = builder.write(directory)
         result = expected_outputs(directory, beats, builder.registers, builder.backlog_passes,
-                                  builder.timed_registers, builder.overflow_packets)
+                                  builder.timed_registers, builder.overflow_packets,
+                                  builder.schedule)
         summary = ' (inputs only)'
         if result is not None:
             summary = ', out %d passed and %d video packets' % (len(result.passed) // 188,
@@ -1887,5 +1896,8 @@ def main(argv=None):
     return 0
 
 
+# run as the package's module, which the parser and output cases import, so that the
+# period set here is the one they read
 if __name__ == '__main__':
-    sys.exit(main())
+    from model import make_cases
+    sys.exit(make_cases.main())

@@ -67,6 +67,7 @@ class Config:
     picture_level: int = 0x2000
     backlog_passes: tuple = ()
     overflow_packets: tuple = ()
+    schedule: tuple = ()
 
     @classmethod
     def from_registers(cls, registers):
@@ -95,11 +96,13 @@ class Result:
 
 def run(beats, config=None, schedule=()):
     """beats: (err, sync, byte) in arrival order. schedule: (packet number, {field: value})
-    changes of video_pid or video_enable, applied ahead of that input packet."""
+    changes of video_pid or video_enable, applied ahead of that input packet; the
+    configuration's own schedule is used when none is given."""
     if config is None:
         config = Config()
     elif isinstance(config, dict):
         config = Config(**config)
+    schedule = schedule or config.schedule
     counters = {name: 0 for name, _ in COUNTERS}
 
     packets = ts_input(beats, counters)
@@ -125,6 +128,10 @@ def run(beats, config=None, schedule=()):
     emitter = Emitter(encoder)
     parser = Parser(config, counters, emitter, rate_control)
     parser.run(demux.records)
+
+    # with video_enable 0 at the end, the packet open when it went off has been completed
+    if not video_enable:
+        packetizer.flush()
 
     passed = bytearray()
     offsets = []
@@ -170,6 +177,21 @@ def read_hex(path):
     return values
 
 
+def schedule_text(schedule):
+    """meta.txt form of a schedule: packet:field=value items."""
+    return ' '.join('%d:%s' % (number, ','.join('%s=%d' % item for item in sorted(fields.items())))
+                    for number, fields in schedule)
+
+
+def parse_schedule(text):
+    schedule = []
+    for item in text.split():
+        number, _, fields = item.partition(':')
+        schedule.append((int(number), {name: int(value) for name, value in
+                                       (field.split('=') for field in fields.split(','))}))
+    return tuple(schedule)
+
+
 def load_case(directory):
     beats = [(value >> 9 & 1, value >> 8 & 1, value & 0xFF)
              for value in read_hex(os.path.join(directory, 'in.hex'))]
@@ -188,6 +210,8 @@ def load_case(directory):
                     config.backlog_passes = tuple(int(item) for item in value.split())
                 if key == 'overflow_packets':
                     config.overflow_packets = tuple(int(item) for item in value.split())
+                if key == 'schedule':
+                    config.schedule = parse_schedule(value)
     return beats, config
 
 

@@ -642,7 +642,10 @@ class Parser:
                 self.sets.pps_table.remove(leading_id(nal.rbsp, 0))
 
     def passed_units(self, nal, macroblocks=()):
-        data = self.es[nal.first:nal.end]
+        self.passed_bytes(nal.first, nal.end, macroblocks)
+
+    def passed_bytes(self, first, end, macroblocks=()):
+        data = self.es[first:end]
         tokens = bytes_tokens(data)
         for offset in range(0, len(tokens), PASSED_UNIT_TOKENS):
             chunk = tokens[offset:offset + PASSED_UNIT_TOKENS]
@@ -652,8 +655,12 @@ class Parser:
                 unit['macroblocks'] = macroblocks
             self.produce(unit)
 
+    # The header unit keeps a start code of at most four bytes. Longer runs of zero bytes go
+    # out in passed units ahead of it, so that they do not count towards its token limit.
     def header_unit(self, nal, header):
-        start = bytes(self.es[nal.first:nal.header + 1])
+        first = max(nal.first, nal.header - 4)
+        header.lead = (nal.first, first)
+        start = bytes(self.es[first:nal.header + 1])
         text = BitReader(nal.rbsp).bit_string(0, header.end)
         tokens = bytes_tokens(start) + [KIND_RBSP_BEGIN << 28]
         tokens.append(KIND_SLICE << 28 | header.kind << 26 | header.num_ref_idx << 22
@@ -667,6 +674,7 @@ class Parser:
     # re-encoded slice
 
     def slice_units(self, nal, header):
+        self.passed_bytes(*header.lead)
         self.produce(header.unit)
         reader = BitReader(nal.rbsp, position=header.end)
         complete = nal.status == 'complete'

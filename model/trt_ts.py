@@ -247,6 +247,10 @@ class Packetizer:
         if len(self.open) == PAYLOAD_SIZE:
             self.close()
 
+    def flush(self):
+        if self.open:
+            self.close()
+
     def start(self, unit_start):
         self.open = bytearray()
         self.unit_start = unit_start
