@@ -470,11 +470,16 @@ out_pass.hex      expected passed packets, with bit 9 set where only the high
                   nibble is compared
 status.hex        registers after the stream, in the format of regs.hex
 meta.txt          purpose of the case and its contents, the slices passed
-                  under backlog and the packets lost to a full input FIFO
+                  under backlog, the packets lost to a full input FIFO, and
+                  the changes of video_enable ahead of given input packets
+                  (``schedule``), which the model applies
 arrival.hex       only in cases that depend on arrival: the bench's mode, its
                   first packet, interval (ns) and burst, a time (ns) and value
                   for a backlog_margin write, and pairs of packet number and
                   hold time (ns after the first beat), closed by FFFFFFFF
+control.hex       only in cases with a schedule: for each CONTROL write, the
+                  input packet ahead of which it is made, its value, and the
+                  number of video packets that hold input from before it
 ================  ==========================================================
 
 ===================  ===========================================================================
