@@ -528,12 +528,13 @@ the last packet of the tail (several pictures in one PES packet) starts
 the tail in the same way and gives the same figures. A source in bursts
 with n = 2, which also needs setting 1, can send video packets back to
 back, which takes one interval off: 40 P_Skip. At settings 2 and 3 the
-next picture is passed after any tail. The model counts whole packets,
-while the words are counted as they land, so the next picture is passed
-from a shorter tail. In a bench measurement of release 1.1 (1280x720 at
-identity settings, each picture starting a packet of its own, video
-packets 73.5 us apart) it was passed from about 560 to 620 P_Skip at
-setting 0 and about 250 to 300 at setting 1. A 2.35:1 picture
+next picture is passed after any tail. The model gives each packet its
+whole burst window, so its figures are an upper bound. On the bench
+(releases 1.1 and 1.4, 1280x720 at identity settings, each picture
+starting a packet of its own, video packets 73.5 us apart and each whole
+in about 836 cycles) the next picture was passed from a tail of 581
+P_Skip at setting 0 and 287 at setting 1 (run record "Skipped tail before
+a 1280x720 picture"). A 2.35:1 picture
 letterboxed in 1280x720 ends with five rows of P_Skip (400, 12,000
 cycles), so its bar passes the next picture at setting 1 and not at
 setting 0, as case letterbox shows (run record "Arrival modes and
