@@ -328,7 +328,7 @@ signoff-1-4-120: layout-1-4 layout-1-2
 	    --folder $(SIGNOFF_OUT_MEND) $(SIGNOFF_SLOTS) -- signoff run $(SIGNOFF_CONFIG_MEND) --out $(SIGNOFF_OUT_MEND) -j $(SIGNOFF_JOBS); \
 	status=$$?; $(SIGNOFF_SUMMARY) build/signoff_mend.log; exit $$status
 
-signoff-digests: layout-1-0 layout-1-1 layout-1-2
+signoff-digests: layout-1-0 layout-1-1 layout-1-2 layout-1-4
 	@$(MEASURED) --label release-digests --summary $(MEASURE_DIR)/release-digests.txt -- $(MAKE) release-digests
 
 bench-extras:
@@ -354,7 +354,7 @@ measured_run_bad:
 # is updated.
 RELEASE_DIGESTS = runs/release_digests.txt
 release-digests:
-	python3 scripts/release_digests.py $(RELEASE_DIGESTS) --release 1.0 --release 1.1 --release 1.2
+	python3 scripts/release_digests.py $(RELEASE_DIGESTS) --release 1.0 --release 1.1 --release 1.2 --release 1.4
 
 own-checks:
 	@mkdir -p $(OWN_CHECKS_DIR)

@@ -3,10 +3,12 @@ Toulon-TRT release notes
 
 Toulon-TRT is a single-program H.264 transrater chip in IHP SG13G2. It
 passes every PID of one MPEG-2 transport stream but one video PID, whose
-rate it lowers, and its core runs at 120 MHz. Three releases have been
+rate it lowers, and its core runs at 120 MHz. Four releases have been
 signed off. Release 1.0 is the chip itself, release 1.1 adds the backlog
 margin (CONTROL[13:12]) as a functional ECO on the routed 1.0 database,
-and release 1.2 is a 133 MHz grade of release 1.1 in a layout of its own.
+release 1.2 is a 133 MHz grade of release 1.1 in a layout of its own, and
+release 1.4 mends ten faults of the parser, the syntax decoder and the TS
+output in a new layout that serves both clocks.
 
 Each release was signed off twice on the same build, first by a
 sign-off run whose figures stand in the sign-off table and then by a
@@ -33,6 +35,10 @@ in the run table, and the record of each run gives its reports.
      - ``make grade-133`` at 2cc7b1d, unchanged at e2fa4ff
      - ``signoff_133``, 31 passed
      - ``release_1_2``, 32 passed
+   * - 1.4
+     - ``make mend`` at a49afc6
+     - ``release_1_4``, 31 passed at each clock
+     - not run
 
 Release 1.0
 -----------
@@ -364,6 +370,32 @@ What was closed for 1.2:
   which fails on its own broken input (``make sequencer_bad``)
 - the reset runs at RTL from eight random starts and from all ones, with a
   power-up clear through the test bypass (``make resets_random``)
+
+Release 1.4
+-----------
+
+Release 1.4 mends ten faults that releases 1.0 to 1.2 share: PES headers
+doubled, lost or given up by the parser, NAL units a few bytes over a
+multiple of 4,096 bytes read past their end, a header-unit limit that
+never acted, zero runs that filled the input FIFO, the slice after a break
+read from inside a code, slices from 8,192 - PicWidthInMbs on that lost
+their upper neighbours, the last rebuilt packet held when video_enable
+went off, and TS outputs moved off their launch edge by the core soft
+reset. The mended modules are copies of their own in ``mend/rtl/``, so
+the frozen sources of 1.0 and 1.1 and their rebuilds stay as they were.
+The design files ``mend/toulon_chip_mend_133.json`` and
+``mend/toulon_chip_mend.json`` name them at 133 and 120 MHz.
+
+The layout is new, made once by ``make mend`` with the grade's settings
+at 7.5 ns (build folder ``build/mend``), and keeps the grade's pinout, pad
+ring and outline, which its sign-off configurations freeze. The same
+layout is signed off at 133 MHz (``signoff/toulon_chip_mend_133.toml``,
+the grade's limits) and at 120 MHz (``signoff/toulon_chip_mend.toml``,
+the chip's limits), so one part serves the boards of every earlier
+release. Each fault has a test in the chip testbench that fails on
+release 1.1 and passes on the mend (record ``release_1_4``). On release
+1.4 the shorter tests join the sign-off runs, and the three longest run in
+``make bench-mend``.
 
 Release rebuilds and digests
 ----------------------------

@@ -41,3 +41,31 @@ toulon_chip_eco1,setup_slack_ns,0.54605
 toulon_chip_eco1,synth_cells,45426
 toulon_chip_eco1,timed_endpoints,52539
 toulon_chip_eco1,wire_length_um,2.74715e+06
+toulon_chip_mend,bench_mb_cycles,213
+toulon_chip_mend,cell_area_um2,899202
+toulon_chip_mend,core_area_um2,3.07624e+06
+toulon_chip_mend,die_area_um2,6.12068e+06
+toulon_chip_mend,excepted_endpoints,29504
+toulon_chip_mend,exceptions,24
+toulon_chip_mend,hold_slack_ns,0.119941
+toulon_chip_mend,max_delays_ns,58.333
+toulon_chip_mend,period_ns,8.333
+toulon_chip_mend,power_mw,43.0381
+toulon_chip_mend,setup_slack_ns,0.927114
+toulon_chip_mend,synth_cells,45575
+toulon_chip_mend,timed_endpoints,52777
+toulon_chip_mend,wire_length_um,2.67756e+06
+toulon_chip_mend_133,bench_mb_cycles,214
+toulon_chip_mend_133,cell_area_um2,899202
+toulon_chip_mend_133,core_area_um2,3.07624e+06
+toulon_chip_mend_133,die_area_um2,6.12068e+06
+toulon_chip_mend_133,excepted_endpoints,29504
+toulon_chip_mend_133,exceptions,24
+toulon_chip_mend_133,hold_slack_ns,0.119941
+toulon_chip_mend_133,max_delays_ns,57.5
+toulon_chip_mend_133,period_ns,7.5
+toulon_chip_mend_133,power_mw,47.5682
+toulon_chip_mend_133,setup_slack_ns,0.094114
+toulon_chip_mend_133,synth_cells,45575
+toulon_chip_mend_133,timed_endpoints,52777
+toulon_chip_mend_133,wire_length_um,2.67756e+06
