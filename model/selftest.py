@@ -29,6 +29,10 @@ class Case:
         self.beats, self.config = trt.load_case(directory)
         packets = check.packets_from_beats(check.read_hex(os.path.join(directory, 'in.hex')))
         _, self.source = check.parse_stream(packets, self.config.video_pid, strict=False)
+        self.streams = pid_streams(self.config)
+        ends = [first for first, _ in self.streams[1:]] + [len(packets)]
+        self.sources = [check.parse_stream(packets[first:end], pid, strict=False)[1]
+                        for (first, pid), end in zip(self.streams, ends)]
 
     def run(self):
         return trt.run(self.beats, self.config)
@@ -37,17 +41,65 @@ class Case:
         return any(result.counters[name] for name in LOSS_COUNTERS)
 
 
+def pid_streams(config):
+    """(first input packet, PID) of each stream that the VIDEO_PID schedule starts."""
+    streams = [(0, config.video_pid)]
+    for number, fields in config.schedule:
+        if fields.get('video_pid', streams[-1][1]) != streams[-1][1]:
+            streams.append((number, fields['video_pid']))
+    return streams
+
+
 # checks on one output
 
+def output_streams(case, video_bytes):
+    """The output video packets as (PID, packets) runs. The packetizer has one continuity
+    counter for every PID, so a case with VIDEO_PID changes is split where the PID changes and
+    each run is parsed on its own."""
+    if len(case.streams) == 1:
+        return [(case.config.video_pid, [(video_bytes[offset:offset + 188], False)
+                                         for offset in range(0, len(video_bytes), 188)])]
+    runs = []
+    for offset in range(0, len(video_bytes), 188):
+        packet = video_bytes[offset:offset + 188]
+        pid = (packet[1] & 0x1F) << 8 | packet[2]
+        if not runs or runs[-1][0] != pid:
+            runs.append((pid, []))
+        runs[-1][1].append((packet, False))
+    return runs
+
+
 def parse_output(case, video_bytes):
-    packets = [(video_bytes[offset:offset + 188], False)
-               for offset in range(0, len(video_bytes), 188)]
-    return check.parse_stream(packets, case.config.video_pid)
+    return [check.parse_stream(packets, pid) for pid, packets in output_streams(case, video_bytes)]
+
+
+def stream_order_findings(case, runs):
+    """Runs of the output against the schedule's streams, and the counter across each change."""
+    if len(case.streams) == 1:
+        return []
+    findings = []
+    pids = [pid for pid, _ in runs]
+    expected = [pid for _, pid in case.streams]
+    if pids != expected:
+        findings.append('output PIDs %s, schedule %s'
+                        % (' '.join('0x%03X' % pid for pid in pids),
+                           ' '.join('0x%03X' % pid for pid in expected)))
+    counter = None
+    for pid, packets in runs:
+        counters = [packet[3] & 15 for packet, _ in packets if packet[3] >> 4 & 1]
+        if counter is not None and counters and counters[0] != (counter + 1) & 15:
+            findings.append('first packet on PID 0x%03X: continuity counter %d, expected %d'
+                            % (pid, counters[0], (counter + 1) & 15))
+        if counters:
+            counter = counters[-1]
+    return findings
 
 
 def parse_findings(case, video_bytes):
-    transport, video = parse_output(case, video_bytes)
-    return transport.errors + video.errors
+    findings = stream_order_findings(case, output_streams(case, video_bytes))
+    for transport, video in parse_output(case, video_bytes):
+        findings += transport.errors + video.errors
+    return findings
 
 
 def payload_size(video_bytes):
@@ -69,8 +121,8 @@ def slice_type_at(picture, address):
 def vector_findings(case, video_bytes, macroblocks):
     """Macroblocks of P and I slices in the output against the model's output vectors, as far
     as the model's es_out bytes have left in whole packets."""
-    _, video = parse_output(case, video_bytes)
-    parsed = [(address, record) for picture in video.pictures
+    parsed = [(address, record) for _, video in parse_output(case, video_bytes)
+              for picture in video.pictures
               for address, record in picture.records.items()
               if slice_type_at(picture, address) in (0, 2)]
     size = payload_size(video_bytes)
@@ -90,16 +142,27 @@ def vector_findings(case, video_bytes, macroblocks):
 
 
 def rule_findings(case, video_bytes, lossy):
-    """Pictures lost to input errors are left out when the input had errors."""
-    _, video = parse_output(case, video_bytes)
-    distance = case.config.skip_distance
-    enable = bool(case.config.skip_enable)
+    """Pictures lost to input errors are left out when the input had errors. With VIDEO_PID
+    changes each output run is compared with the input stream of its place in the schedule."""
     if not case.config.video_enable:
         return []
-    if not lossy:
-        return check.compare(case.source, video, distance, enable)
+    outputs = [video for _, video in parse_output(case, video_bytes)]
+    sources = case.sources if len(case.streams) > 1 else [case.source]
     findings = []
-    inputs = {picture.key: picture for picture in case.source.pictures}
+    if len(outputs) != len(sources):
+        findings.append('%d output streams, %d in the schedule' % (len(outputs), len(sources)))
+    for source, video in zip(sources, outputs):
+        findings += stream_rule_findings(case, source, video, lossy)
+    return findings
+
+
+def stream_rule_findings(case, source, video, lossy):
+    distance = case.config.skip_distance
+    enable = bool(case.config.skip_enable)
+    if not lossy:
+        return check.compare(source, video, distance, enable)
+    findings = []
+    inputs = {picture.key: picture for picture in source.pictures}
     for picture in video.pictures:
         original = inputs.get(picture.key)
         if original is None:
@@ -165,6 +228,18 @@ def corrupt_slice(video_bytes):
     return bytes(data)
 
 
+def held_pid(video_bytes):
+    """The first packet after a PID change put back on the PID before it."""
+    data = bytearray(video_bytes)
+    for offset in range(188, len(data), 188):
+        before = data[offset - 187] & 0x1F, data[offset - 186]
+        if (data[offset + 1] & 0x1F, data[offset + 2]) != before:
+            data[offset + 1] = data[offset + 1] & 0xE0 | before[0]
+            data[offset + 2] = before[1]
+            break
+    return bytes(data)
+
+
 def shifted_mvd(original):
     def partition(self, *arguments):
         x, y = original(self, *arguments)
@@ -213,6 +288,13 @@ def broken_runs(cases):
     findings = parse_findings(case, corrupt_slice(result.video))
     outcomes.append(('parse, slice data corrupted (%s)' % case.name, bool(findings),
                      findings[:1]))
+
+    switched = [case for case in cases if len(case.streams) > 1]
+    if switched:
+        case = switched[0]
+        findings = parse_findings(case, held_pid(case.run().video))
+        outcomes.append(('parse, first packet after a PID change on the PID before (%s)'
+                         % case.name, bool(findings), findings[:1]))
 
     case, result = first_case(lambda result: any(ref >= 0 for _, vectors, _ in result.macroblocks
                                                  for ref, _, _ in vectors))
