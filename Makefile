@@ -36,6 +36,8 @@ SIGNOFF_CONFIG_133 = signoff/toulon_chip_133.toml
 SIGNOFF_CONFIG_COMPACT = signoff/toulon_chip_compact.toml
 SIGNOFF_CONFIG_MEND = signoff/toulon_chip_mend.toml
 SIGNOFF_CONFIG_MEND_133 = signoff/toulon_chip_mend_133.toml
+SIGNOFF_CONFIG_MEND2 = signoff/toulon_chip_mend2.toml
+SIGNOFF_CONFIG_MEND2_133 = signoff/toulon_chip_mend2_133.toml
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -46,6 +48,7 @@ include tools/tools.mk
 -include flow/grade_133.mk
 -include flow/compact.mk
 -include flow/mend.mk
+-include flow/mend2.mk
 -include tests/faults/faults.mk
 
 .PHONY: synth ci ci-bench ci-flow ci-early model-check cases
@@ -122,6 +125,27 @@ bench-mend-before:
 	    echo "bench-mend-before: $$failed of $(words $(MEND_TESTS)) tests failed on release 1.1"; exit 1; fi; \
 	echo "bench-mend-before: all $(words $(MEND_TESTS)) tests fail on release 1.1, as they must"
 
+# Release 1.5's tests: the two longest run here at both clocks, and all
+# five must fail on release 1.4's RTL.
+MEND2_LONG = parser_split_picture:51 parser_zero_65k:53
+MEND2_TESTS = parser_split_picture:51 parser_pes_zeros:52 parser_zero_65k:53 output_pid_switch:54 output_pid_late:55
+
+.PHONY: bench-mend2 bench-mend2-before
+bench-mend2:
+	DESIGN=mend2/toulon_chip_mend2.json OUT=build/bench_mend2 tb/run.sh $(foreach test,$(MEND2_LONG),$(call mend_run,$(test),1.5))
+	DESIGN=mend2/toulon_chip_mend2_133.json OUT=build/bench_mend2_133 \
+	    tb/run.sh $(foreach test,$(MEND2_LONG),$(call mend_run,$(test),1.5, +cases_root=tests/cases_133/ +period_ns=7.5))
+
+bench-mend2-before:
+	@if DESIGN=mend/toulon_chip_mend.json OUT=build/bench_mend2_before \
+	    tb/run.sh $(foreach test,$(MEND2_TESTS),$(call mend_run,$(test),1.4)) \
+	    > build/bench_mend2_before.txt; then echo "bench-mend2-before: release 1.4 passed them all"; exit 1; fi
+	@cat build/bench_mend2_before.txt
+	@failed=$$(grep -c 'BENCH FAIL: [0-9]* errors in test ' build/bench_mend2_before.txt); \
+	if [ "$$failed" -ne $(words $(MEND2_TESTS)) ]; then \
+	    echo "bench-mend2-before: $$failed of $(words $(MEND2_TESTS)) tests failed on release 1.4"; exit 1; fi; \
+	echo "bench-mend2-before: all $(words $(MEND2_TESTS)) tests fail on release 1.4, as they must"
+
 # The workload figure counts only for a re-encoded row. A broken input, the
 # workload held behind an all-skip picture so that its slice is passed, must
 # fail the workload run on SLICES_PASSED and print no figure.
@@ -145,12 +169,12 @@ workload_bad:
 # runs on broken inputs, the letterbox and the random-start reset runs are
 # in make signoff.
 CI_LANE_BENCH = ci-bench
-CI_LANE_MODEL = ci-design-1-0 ci-design-1-1 ci-design-1-2 ci-design-1-3 ci-design-1-4 eco1-rtl-check model-check bench-windows workload_bad \
-	bench-mend bench-mend-before
+CI_LANE_MODEL = ci-design-1-0 ci-design-1-1 ci-design-1-2 ci-design-1-3 ci-design-1-4 ci-design-1-5 eco1-rtl-check model-check \
+	bench-windows workload_bad bench-mend bench-mend-before bench-mend2 bench-mend2-before
 CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad compact_utilization_bad $(CI_EQUIVALENCE) ci-early
 CI_LANE_GRADE = ci-grade-flow ci-grade-early
 CI_LANE_COMPACT = ci-compact-flow ci-compact-early
-CI_LANE_MEND = ci-mend-flow ci-mend-early
+CI_LANE_MEND = ci-mend-flow ci-mend-early ci-mend2-flow ci-mend2-early
 CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW) $(CI_LANE_GRADE) $(CI_LANE_COMPACT) $(CI_LANE_MEND)
 CI_LOGS = build/ci
 CI_FLOW_THREADS ?= 4
@@ -182,10 +206,10 @@ ci:
 	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
-# the bench, coverage and mutants run on the newest RTL, release 1.4's, at
+# the bench, coverage and mutants run on the newest RTL, release 1.5's, at
 # 133 MHz; the other benches run in make signoff
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG_MEND_133) --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG_MEND2_133) --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out build/signoff_bench
 
 ci-design-1-0:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff_design_1_0
@@ -198,6 +222,9 @@ ci-design-1-2:
 
 ci-design-1-4:
 	signoff run $(SIGNOFF_CONFIG_MEND) --only lock,design --out build/signoff_design_1_4
+
+ci-design-1-5:
+	signoff run $(SIGNOFF_CONFIG_MEND2) --only lock,design --out build/signoff_design_1_5
 
 ci-design-1-3:
 	signoff run $(SIGNOFF_CONFIG_COMPACT) --only lock,design --out build/signoff_design_1_3
@@ -223,6 +250,15 @@ ci-mend-flow:
 	$(MAKE) mend-place
 	$(MAKE) mend-placed-checks
 	$(MAKE) mend-check_floorplan
+
+ci-mend2-flow:
+	$(MAKE) mend2-synth
+	$(MAKE) mend2-place
+	$(MAKE) mend2-placed-checks
+	$(MAKE) mend2-check_floorplan
+
+ci-mend2-early:
+	signoff run $(SIGNOFF_CONFIG_MEND2_133) --early $(MEND2_DIR)/place/toulon_chip.def --out build/signoff_early_1_5
 
 ci-mend-early:
 	signoff run $(SIGNOFF_CONFIG_MEND_133) --early $(MEND_DIR)/place/toulon_chip.def --out build/signoff_early_1_4
@@ -261,6 +297,8 @@ SIGNOFF_OUT_ECO1 ?= build/signoff/toulon_chip_eco1
 SIGNOFF_OUT_133 ?= build/signoff/toulon_chip_133
 SIGNOFF_OUT_MEND ?= build/signoff/toulon_chip_mend
 SIGNOFF_OUT_MEND_133 ?= build/signoff/toulon_chip_mend_133
+SIGNOFF_OUT_MEND2 ?= build/signoff/toulon_chip_mend2
+SIGNOFF_OUT_MEND2_133 ?= build/signoff/toulon_chip_mend2_133
 SIGNOFF_RUNS ?= 2
 SIGNOFF_JOBS ?= 6
 SIGNOFF_PARALLEL ?= 6
@@ -282,14 +320,16 @@ layout_part = $(MEASURED) --label $(1) --summary $(MEASURE_DIR)/$(1).txt --outpu
 	|| { tail -n 30 build/$(1).log; exit 1; }
 
 .PHONY: signoff layout-1-0 layout-1-1 layout-1-2 layout-1-4 signoff-1-0 signoff-1-1 signoff-1-2
-.PHONY: signoff-1-4 signoff-1-4-120 signoff-digests
+.PHONY: signoff-1-4 signoff-1-4-120 signoff-1-5 signoff-1-5-120 layout-1-5 signoff-digests
 .PHONY: bench-extras own-checks release-digests measured_run_bad
-BENCH_EXTRAS = sequencer_bad bench-letterbox resets_random bench-mend bench-mend-before
-SIGNOFF_LOGS = build/signoff.log build/signoff_eco1.log build/signoff_133.log build/signoff_mend_133.log build/signoff_mend.log
+BENCH_EXTRAS = sequencer_bad bench-letterbox resets_random bench-mend bench-mend-before bench-mend2 bench-mend2-before
+SIGNOFF_LOGS = build/signoff.log build/signoff_eco1.log build/signoff_133.log build/signoff_mend_133.log build/signoff_mend.log \
+	build/signoff_mend2_133.log build/signoff_mend2.log
 signoff:
 	rm -rf $(MEASURE_DIR); mkdir -p $(MEASURE_DIR)
 	@start=$$(date +%s); status=0; \
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --output-sync=target signoff-1-0 signoff-1-1 signoff-1-2 signoff-1-4 signoff-1-4-120 signoff-digests bench-extras \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --output-sync=target signoff-1-0 signoff-1-1 signoff-1-2 signoff-1-4 signoff-1-4-120 \
+	    signoff-1-5 signoff-1-5-120 signoff-digests bench-extras \
 	    || status=$$?; \
 	echo "make signoff: the parts"; cat $(MEASURE_DIR)/*.txt; \
 	for log in $(SIGNOFF_LOGS); do echo "$$log: $$(grep -h '^SIGNOFF' $$log 2>/dev/null || echo 'no verdict')"; done; \
@@ -307,6 +347,9 @@ layout-1-2:
 
 layout-1-4:
 	@$(call layout_part,layout-1-4,$(MAKE) mend)
+
+layout-1-5:
+	@$(call layout_part,layout-1-5,$(MAKE) mend2)
 
 signoff-1-0: layout-1-0
 	@$(call signoff_part,signoff-1-0,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),build/signoff.log,own-checks)
@@ -328,7 +371,16 @@ signoff-1-4-120: layout-1-4 layout-1-2
 	    --folder $(SIGNOFF_OUT_MEND) $(SIGNOFF_SLOTS) -- signoff run $(SIGNOFF_CONFIG_MEND) --out $(SIGNOFF_OUT_MEND) -j $(SIGNOFF_JOBS); \
 	status=$$?; $(SIGNOFF_SUMMARY) build/signoff_mend.log; exit $$status
 
-signoff-digests: layout-1-0 layout-1-1 layout-1-2 layout-1-4
+# release 1.5 as 1.4: frozen parts against the grade, own checks at 133 MHz
+signoff-1-5: layout-1-5 layout-1-2
+	@$(call signoff_part,signoff-1-5,$(SIGNOFF_CONFIG_MEND2_133),$(SIGNOFF_OUT_MEND2_133),build/signoff_mend2_133.log,mend2-own-checks)
+
+signoff-1-5-120: layout-1-5 layout-1-2
+	@$(MEASURED) --label signoff-1-5-120 --summary $(MEASURE_DIR)/signoff-1-5-120.txt --output build/signoff_mend2.log \
+	    --folder $(SIGNOFF_OUT_MEND2) $(SIGNOFF_SLOTS) -- signoff run $(SIGNOFF_CONFIG_MEND2) --out $(SIGNOFF_OUT_MEND2) -j $(SIGNOFF_JOBS); \
+	status=$$?; $(SIGNOFF_SUMMARY) build/signoff_mend2.log; exit $$status
+
+signoff-digests: layout-1-0 layout-1-1 layout-1-2 layout-1-4 layout-1-5
 	@$(MEASURED) --label release-digests --summary $(MEASURE_DIR)/release-digests.txt -- $(MAKE) release-digests
 
 bench-extras:
@@ -354,7 +406,7 @@ measured_run_bad:
 # is updated.
 RELEASE_DIGESTS = runs/release_digests.txt
 release-digests:
-	python3 scripts/release_digests.py $(RELEASE_DIGESTS) --release 1.0 --release 1.1 --release 1.2 --release 1.4
+	python3 scripts/release_digests.py $(RELEASE_DIGESTS) --release 1.0 --release 1.1 --release 1.2 --release 1.4 --release 1.5
 
 own-checks:
 	@mkdir -p $(OWN_CHECKS_DIR)
