@@ -180,14 +180,6 @@ spread over its interval followed by bursts, which lets one packet more
 into a slice than the limit allows for. The lost records are then counted
 in OVERFLOWS and the damaged access unit is ended.
 
-The rule also needs every PES header to be read out of the FIFO soon after
-it arrives. A PES header stays in the FIFO until the access unit that it
-belongs to starts, because its bytes leave ahead of that unit. A PES packet
-that starts inside an access unit (a picture split over PES packets with
-nonzero PES_packet_length) therefore holds the rest of that unit in the
-FIFO as well. That rest must be shorter than about 3,300 bytes (18 full
-video packets of 27 words), or the FIFO overflows within the rule.
-
 Transport stream output
 -----------------------
 
@@ -305,7 +297,11 @@ Registers are 32 bits wide. Bits not listed read 0.
      - VIDEO_PID
      - RW
      - 0x00000100
-     - [12:0] PID of the video stream.
+     - [12:0] PID of the video stream, read at each input packet. Each
+       output PES packet keeps the PID in force when its header arrived.
+       Packets of the old PID that arrive while the chip still holds more
+       of the old stream than one open packet can leave ahead of that
+       data.
    * - 0x03
      - SKIP_DISTANCE
      - RW

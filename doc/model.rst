@@ -251,9 +251,11 @@ NAL parser
   count that restarts at the byte after each start code. All the zero
   bytes before the 0x01 belong to the start code. For a re-encoded slice
   the zero bytes ahead of the last three leave unchanged before its header
-  unit and do not count into the header unit's 512 tokens, so a run of up
-  to 65,000 zero bytes leaves the slice re-encoded. A NAL unit cut by a break ends
-  before the zero bytes that precede the break.
+  unit and do not count into the header unit's 512 tokens, so a slice is
+  re-encoded whatever the length of the run ahead of it. The chip counts
+  the run in blocks of 2,046 bytes with a 32-bit count, which no stream
+  fills (8.8 x 10^12 bytes, days of input at 27 Mbyte/s). A NAL unit cut by
+  a break ends before the zero bytes that precede the break.
 
   After reset the parser discards records until a complete PES header.
   After a break, or a syntax error in slice data, it discards records until
@@ -448,9 +450,12 @@ unit delimiter and an all-skip picture followed by a filler NAL unit, so
 that every earlier packet is flushed by its PES header and the closing
 unit itself leaves nothing complete.
 
-A VIDEO_PID change is exact only if it is made while the video path holds
-no more than its open packet. The other registers are modelled as constant
-for the whole stream.
+The model gives the passed and the rebuilt packets as two sequences, not
+their order between each other. After a VIDEO_PID change the chip holds a
+passed packet of the old PID only behind the rebuilt packet that is open
+when it ends, so the packets of that PID stay in order only if none of
+them passes while the video path still holds more of the old PID's data.
+The other registers are modelled as constant for the whole stream.
 
 Case files
 ----------
@@ -574,6 +579,20 @@ output_far_slice     P slices from macroblock 8,100, 8,111, 8,112, 8,113 and 8,1
                      of an 80x102 picture, one picture each
 output_video_off     P pictures rebuilt, video_enable cleared, two pictures of the video PID
                      passed unchanged, and video_enable set again ahead of new PES headers
+split_picture        four I pictures of 6,000 to 12,000 bytes, each split inside its slice over
+                     two PES packets with nonzero PES_packet_length, 4,000 to 11,000 bytes
+                     after the split, paced
+pes_zeros            PES packets that start with 3,600 and 8,000 zero bytes ahead of an AUD and
+                     a P slice, paced
+zero_65k_slice       67,100 zero bytes between an AUD and its P slice, paced
+zero_65k_sei         67,100 zero bytes between an AUD and an SEI ahead of its P slice, paced
+output_pid_switch    streams that take turns on PIDs 0x100 and 0x101, VIDEO_PID written once
+                     the output is quiet, and a packet of the PID left passed right behind the
+                     packet that holds the next stream's first slice header, after 0 to 88
+                     idle cycles
+output_pid_late      streams that end with an all-skip picture of 20x10 to 40x20 macroblocks
+                     and a closing unit of their own, VIDEO_PID written 0 to 20,000 core
+                     cycles after the last packet, while that picture is still re-encoded
 ===================  ===========================================================================
 
 The bench plays a case's packets in bursts at 27 MHz unless its
@@ -614,9 +633,17 @@ expected
   The case's expected files equal the model's output. A case without them
   is reported as absent.
 
+A case whose schedule changes VIDEO_PID is checked stream by stream. The
+output is cut where its PID changes and the input at the packets of the
+schedule. The parse check then also requires the PIDs in the order of the
+schedule and one continuity counter that runs on across each change, the
+vectors check joins the streams in order, and the rules check compares each
+output stream with its own input stream.
+
 The test then breaks outputs on purpose, by changing bytes or by replacing
 a method of the model for one run inside the test process, and requires
 each check to fail: a continuity counter changed and slice data corrupted
 (parse), every output mvd off by one (vectors), the sign of a trailing one
-flipped (rules, residual), and every skip candidate taken as P_Skip
-(rules, skip rule).
+flipped (rules, residual), every skip candidate taken as P_Skip
+(rules, skip rule), and the first packet after a VIDEO_PID change put back
+on the PID before it (parse).

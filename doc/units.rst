@@ -77,7 +77,9 @@ stream                          from, to                    payload
   tag 0: one byte of the video elementary stream (PES payload).
   tag 1: one byte of a PES header. The header is sent whole (from the 0x00
   0x00 0x01 prefix to its last optional byte) ahead of the payload that
-  follows it.
+  follows it. Its bytes 4 and 5 (PES_packet_length, counting from 0) carry
+  the PID of the packet that began the header instead, as {3'b000,
+  PID[12:8]} and PID[7:0].
   tag 2: discontinuity (data ignored). Sent when a video packet is lost
   (transport error flag, ``err``, continuity gap or a full FIFO).
   tag 3: packet boundary. data[0] = 1 commits the records of the packet
@@ -93,12 +95,15 @@ stream                          from, to                    payload
 ``es_out``
   tag 0: output elementary-stream byte. tag 1: PES header byte (the
   packetizer starts a new PES packet at the first tag-1 byte after a tag-0
-  byte, and zeroes PES_packet_length). Tags 2 and 3 are not used. A partly
+  byte, takes the packet's PID from header bytes 4 and 5, and zeroes
+  PES_packet_length). Tags 2 and 3 are not used. A partly
   filled video packet is completed with adaptation-field stuffing and
   leaves when the next PES header arrives, or when the last byte of a
   packet of its PID arrives on ``pass_byte``, as after video processing is
   switched off or VIDEO_PID is changed. It then leaves ahead of that
-  packet. An adaptation-only packet built from a video packet with a PCR
+  packet. A passed packet that ends before a new PES packet has its PID
+  waits until header byte 5 has been taken, and is then judged against
+  that PID. An adaptation-only packet built from a video packet with a PCR
   does not complete it.
 
 Signal names
@@ -147,6 +152,16 @@ u_es_in (512 x 64, owner nal_parser, writer ts_demux)
   is queued in its place as soon as a word is free, and OVERFLOWS counts
   one for the video packet. Video packets that arrive before the break is
   stored are dropped under the same count.
+
+  The parser copies each PES header that it takes into a store of 264
+  bytes (9 + 255, the longest header) through the same port, at lower
+  priority than the writer and ahead of its own reads. A header holds the
+  words from its own onward in the FIFO only until the copy is whole, and
+  it leaves from the store ahead of its access unit. A header that arrives
+  while the store still holds one for an access unit that has not yet been
+  forwarded waits in the FIFO. That unit is then still being read ahead, so
+  the FIFO already holds every word from its start. The store is a shift
+  register cut into four parts, one on each group clock.
 
 u_out_buf (512 x 64, owner ts_packetizer)
   21 packet slots of 24 words at word address ``24 * slot``. Bytes are big
@@ -393,6 +408,8 @@ Transport rules
   the packet before it is completed with an adaptation field of stuffing
   (length 1 holds only the flags byte 0x00; length 0 is used for a single
   stuffing byte). VIDEO_PID and the enable bit are read at each packet
-  start; a change sends a break. A rebuilt video packet left open by the
-  change is completed and leaves ahead of the first packet of its PID
-  that passes unchanged.
+  start; a change sends a break. An output PES packet keeps the PID of the
+  input packet that began its header, which travels in the header's
+  PES_packet_length bytes. A rebuilt video packet left open by the change
+  is completed and leaves ahead of the first packet of its PID that passes
+  unchanged.
