@@ -158,9 +158,10 @@ u_es_in (512 x 64, owner nal_parser, writer ts_demux)
   priority than the writer and ahead of its own reads. A header holds the
   words from its own onward in the FIFO only until the copy is whole, and
   it leaves from the store ahead of its access unit. A header that arrives
-  while the store still holds one for an access unit that has not yet been
-  forwarded waits in the FIFO. That unit is then still being read ahead, so
-  the FIFO already holds every word from its start. The store is a shift
+  while the store still holds one whose access unit has opened but whose
+  header has not yet left waits in the FIFO. That unit is then still read
+  ahead, decided or sending its header, and the FIFO already holds every
+  word from its start. The store is a shift
   register cut into four parts, one on each group clock.
 
 u_out_buf (512 x 64, owner ts_packetizer)
