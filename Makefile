@@ -125,9 +125,10 @@ bench-mend-before:
 	    echo "bench-mend-before: $$failed of $(words $(MEND_TESTS)) tests failed on release 1.1"; exit 1; fi; \
 	echo "bench-mend-before: all $(words $(MEND_TESTS)) tests fail on release 1.1, as they must"
 
-# Release 1.5's tests: the two longest run here at both clocks, and all
-# five must fail on release 1.4's RTL.
-MEND2_LONG = parser_split_picture:51 parser_zero_65k:53
+# Release 1.5's tests: the longest run here at both clocks, and the five
+# of its faults must fail on release 1.4's RTL. output_pid_window covers
+# the packetizer's wait for a PES packet's PID, which release 1.4 lacks.
+MEND2_LONG = parser_split_picture:51 parser_zero_65k:53 output_pid_window:56
 MEND2_TESTS = parser_split_picture:51 parser_pes_zeros:52 parser_zero_65k:53 output_pid_switch:54 output_pid_late:55
 
 .PHONY: bench-mend2 bench-mend2-before

@@ -4,7 +4,7 @@ import random
 from model import gen, trt
 from model.cases_parser import flat_idr, frame, identity, p_nals, paced, video
 from model.gen import Mb, SliceSpec, SLICE_I, SLICE_P
-from model.make_cases import HEADER, REG_VIDEO_PID, Builder, closing_picture
+from model.make_cases import FRAME_TICKS, HEADER, REG_VIDEO_PID, Builder, closing_picture
 
 
 # PES headers that arrive inside an access unit
@@ -260,6 +260,95 @@ def case_pid_late():
     return builder
 
 
+
+# passed packets that end while the packetizer waits for a PES packet's PID
+
+def long_header(pts, dts, size):
+    """A PES header of size bytes (19 to 196) with PTS and DTS, then a PES extension with
+    private data and an extension field where 32 stuffing bytes are not enough, then
+    stuffing."""
+    room = size - 19
+    fields = gen.timestamp(3, pts) + gen.timestamp(1, dts)
+    flags = 0xC0
+    if room > 32:
+        # private data, PES_extension_flag_2, no TREF
+        extension = min(127, room - 18)
+        fields += bytes([0x8F]) + bytes(range(0x10, 0x20)) + bytes([0x80 | extension, 0x7F])
+        fields += b'\xff' * (extension - 1)
+        flags |= 0x01
+        room -= 18 + extension
+    if not 0 <= room <= 32:
+        raise ValueError('no PES header of %d bytes' % size)
+    fields += b'\xff' * room
+    return b'\x00\x00\x01\xe0\x00\x00' + bytes([0x84, flags, len(fields)]) + fields
+
+
+def window_stream(builder, sps, pps, pid, header_size, sei_size, gap):
+    """An IDR picture whose PES header ends in its second TS packet, so that the header
+    reaches the packetizer about one packet time after that packet. VIDEO_PID is written
+    again with its own value ahead of the second packet, which lets the gap fall between
+    that packet and the passed packet behind it."""
+    mux = builder.mux
+    size = sps.width_mbs * sps.height_mbs
+    spec = SliceSpec(pps, SLICE_I, 0, [Mb('i16x16') for _ in range(size)], idr=True,
+                     nal_ref_idc=3)
+    prefix = [gen.aud_nal(0), sps.nal(), pps.nal()]
+    if sei_size:
+        prefix.append(gen.sei_nal([gen.user_data_sei(builder.rng, sei_size)]))
+    nals, _ = builder.picture(sps, [spec], nals_before=prefix)
+    data = long_header(frame(0) + FRAME_TICKS, frame(0), header_size) + b''.join(nals)
+    label = 'picture %d' % (builder.pictures - 1)
+    slice_header = len(data) - len(nals[-1])
+    if not 184 < header_size < 184 + 60 or slice_header + 16 > 2 * 184:
+        raise ValueError('the PES header and the slice header must end in the second packet')
+    position = 0
+    while position < len(data):
+        if position == 184:
+            builder.change(pid, 0, gap)
+        length = min(184, len(data) - position)
+        mux.packet(pid, data[position:position + length], unit_start=position == 0,
+                   adaptation=mux.adaptation(length), label=label)
+        position += length
+        builder.filler()
+
+
+def case_pid_window():
+    builder = PidBuilder('output_pid_window', 307, 'streams that take turns on PIDs 0x100 and '
+                         '0x101 with packets of the PID left passed between theirs; each '
+                         'stream opens with an IDR picture whose PES header of up to 196 '
+                         'bytes ends in its second packet, and the passed packet behind that '
+                         'packet follows it after 0 to 23 idle ts_in_clk cycles, so that its '
+                         'end sweeps the packetizer\'s wait for the PID of the new PES packet')
+    builder.mux.psi()
+    pids = (0x100, 0x101)
+    sps = gen.Sps(sps_id=0, width_mbs=6, height_mbs=4)
+    pps = gen.Pps(0, sps, pic_init_qp=27)
+    gaps = list(range(24))
+    for index, gap in enumerate([None] + gaps):
+        pid = pids[index % 2]
+        other = pids[1 - index % 2]
+        content = builder.content(level=1.0, field=(index % 5 - 2, 1))
+        if gap is None:
+            stream_on(builder, pid, lambda: builder.mux.null())
+            leading_idr(builder, sps, pps, frame(0))
+        else:
+            builder.change(pid, None)
+            stream_on(builder, pid, lambda other=other: passed_packet(builder, other))
+            window_stream(builder, sps, pps, pid, 196, 0, gap)
+            builder.notes.append('stream %d on PID 0x%03x: %d idle cycles ahead of the passed '
+                                 'packet behind the end of its first PES header'
+                                 % (index, pid, gap))
+        for frame_num in (1, 2):
+            builder.send(p_nals(builder, sps, pps, content, frame_num), frame(frame_num))
+        if index < len(gaps):
+            closing_unit(builder, sps, pps, 3, frame(3), 6)
+        else:
+            closing_picture(builder, sps, pps, 3, frame(3), poc=6)
+    builder.values.append(('schedule', trt.schedule_text(builder.schedule)))
+    builder.registers[REG_VIDEO_PID] = pids[0]
+    identity(builder)
+    return builder
+
 CASES = {
     'split_picture': case_split_picture,
     'pes_zeros': case_pes_zeros,
@@ -267,4 +356,5 @@ CASES = {
     'zero_65k_sei': lambda: zero_65k('zero_65k_sei', 306, True),
     'output_pid_switch': case_pid_switch,
     'output_pid_late': case_pid_late,
+    'output_pid_window': case_pid_window,
 }

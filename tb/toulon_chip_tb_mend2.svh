@@ -192,6 +192,11 @@
     pid_run("output_pid_late");
   endtask
 
+  task automatic output_pid_window;
+    watchdog_ns += 6.0e6;
+    pid_run("output_pid_window");
+  endtask
+
   task automatic mend2_test(input string name, output bit found);
     found = 1'b1;
     case (name)
@@ -200,6 +205,7 @@
       "parser_zero_65k": parser_zero_65k();
       "output_pid_switch": output_pid_switch();
       "output_pid_late": output_pid_late();
+      "output_pid_window": output_pid_window();
       default: found = 1'b0;
     endcase
   endtask
