@@ -397,6 +397,34 @@ release 1.1 and passes on the mend (record ``release_1_4``). On release
 1.4 the shorter tests join the sign-off runs, and the three longest run in
 ``make bench-mend``.
 
+Release 1.5
+-----------
+
+Release 1.5 mends three faults of release 1.4. A PES header that lay ahead
+of the start of its access unit, as in a picture split over PES packets
+with nonzero PES_packet_length or a PES packet that starts with a long zero
+run, held the rest of that unit in the input FIFO until the unit opened,
+so the FIFO overflowed within the arrival rule. A zero run of more than
+about 65,000 bytes filled the FIFO. At a VIDEO_PID change the packetizer
+closed the new PID's first packet early, or sent a PES packet on the PID
+in force when its header reached the packetizer instead of the one in
+force when it arrived. The parser now keeps each PES header in a store of
+its own, the zero-block count is 32 bits, and the PID travels with each
+PES header from the demux. The mended modules are copies of their own in
+``mend2/rtl/``, named by ``mend2/toulon_chip_mend2_133.json`` and
+``mend2/toulon_chip_mend2.json``.
+
+The layout is new, made once by ``make mend2`` on the grade's core of 58
+steps with its pinout, pad ring and outline, and signed off at 133 and at
+120 MHz (``signoff/toulon_chip_mend2_133.toml``,
+``signoff/toulon_chip_mend2.toml``). The store adds about 3,000 cells and
+18% of standard-cell area, and utilization rises from 54.0% to 59.2%.
+Each fault has a test that fails on release 1.4 and passes on release 1.5
+(record ``release_1_5``). A VIDEO_PID change is now exact for the PID of
+every PES packet. Packets of the old PID that arrive while the chip still
+holds more of the old stream than one open packet can still leave ahead
+of that data.
+
 Release rebuilds and digests
 ----------------------------
 

@@ -57,4 +57,9 @@ skipped_tail               bench, 1.1, 1.4   n/a       n/a        n/a     n/a   
 release_1_4, layout        1.4, routed       +0.098    0.000      +0.122  n/a       0      n/a
 release_1_4, sign-off 133  sign-off 1.4      +0.094    0.000      +0.120  n/a       0      899,202
 release_1_4, sign-off 120  sign-off 1.4      +0.927    0.000      +0.120  n/a       0      899,202
+release_1_5, 60 steps      routed, fail      +0.069    0.000      +0.123  n/a       0      1,060,170
+release_1_5, layout        1.5, routed       +0.062    0.000      +0.113  n/a       0      1,060,724
+release_1_5, gate sim      sign-off, fail    n/a       n/a        n/a     n/a       n/a    1,060,724
+release_1_5, sign-off 133  sign-off 1.5      +0.070    0.000      +0.094  n/a       0      1,060,720
+release_1_5, sign-off 120  sign-off 1.5      +0.903    0.000      +0.094  n/a       0      1,060,720
 =========================  ================  ========  =========  ======  ========  =====  ==========

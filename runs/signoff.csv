@@ -55,6 +55,34 @@ toulon_chip_mend,setup_slack_ns,0.927114
 toulon_chip_mend,synth_cells,45575
 toulon_chip_mend,timed_endpoints,52777
 toulon_chip_mend,wire_length_um,2.67756e+06
+toulon_chip_mend2,bench_mb_cycles,217
+toulon_chip_mend2,cell_area_um2,1.06072e+06
+toulon_chip_mend2,core_area_um2,3.07624e+06
+toulon_chip_mend2,die_area_um2,6.12068e+06
+toulon_chip_mend2,excepted_endpoints,29960
+toulon_chip_mend2,exceptions,24
+toulon_chip_mend2,hold_slack_ns,0.093898
+toulon_chip_mend2,max_delays_ns,58.333
+toulon_chip_mend2,period_ns,8.333
+toulon_chip_mend2,power_mw,44.5284
+toulon_chip_mend2,setup_slack_ns,0.90345
+toulon_chip_mend2,synth_cells,48493
+toulon_chip_mend2,timed_endpoints,62279
+toulon_chip_mend2,wire_length_um,2.88752e+06
+toulon_chip_mend2_133,bench_mb_cycles,218
+toulon_chip_mend2_133,cell_area_um2,1.06072e+06
+toulon_chip_mend2_133,core_area_um2,3.07624e+06
+toulon_chip_mend2_133,die_area_um2,6.12068e+06
+toulon_chip_mend2_133,excepted_endpoints,29960
+toulon_chip_mend2_133,exceptions,24
+toulon_chip_mend2_133,hold_slack_ns,0.093898
+toulon_chip_mend2_133,max_delays_ns,57.5
+toulon_chip_mend2_133,period_ns,7.5
+toulon_chip_mend2_133,power_mw,49.2033
+toulon_chip_mend2_133,setup_slack_ns,0.070449
+toulon_chip_mend2_133,synth_cells,48493
+toulon_chip_mend2_133,timed_endpoints,62279
+toulon_chip_mend2_133,wire_length_um,2.88752e+06
 toulon_chip_mend_133,bench_mb_cycles,214
 toulon_chip_mend_133,cell_area_um2,899202
 toulon_chip_mend_133,core_area_um2,3.07624e+06
