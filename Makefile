@@ -128,14 +128,27 @@ bench-mend-before:
 # Release 1.5's tests: the longest run here at both clocks, and the five
 # of its faults must fail on release 1.4's RTL. output_pid_window covers
 # the packetizer's wait for a PES packet's PID, which release 1.4 lacks.
-MEND2_LONG = parser_split_picture:51 parser_zero_65k:53 output_pid_window:56
+# Both clocks take the same bench build, the 7.5 ns runs by their own
+# plusargs. parser_zero_65k, about 12 minutes a clock, runs in a part of
+# its own for each clock, so that CI can spread the three parts over
+# its lanes.
+MEND2_SHORT = parser_split_picture:51 output_pid_window:56
 MEND2_TESTS = parser_split_picture:51 parser_pes_zeros:52 parser_zero_65k:53 output_pid_switch:54 output_pid_late:55
+MEND2_133 = +cases_root=tests/cases_133/ +period_ns=7.5
 
-.PHONY: bench-mend2 bench-mend2-before
-bench-mend2:
-	DESIGN=mend2/toulon_chip_mend2.json OUT=build/bench_mend2 tb/run.sh $(foreach test,$(MEND2_LONG),$(call mend_run,$(test),1.5))
-	DESIGN=mend2/toulon_chip_mend2_133.json OUT=build/bench_mend2_133 \
-	    tb/run.sh $(foreach test,$(MEND2_LONG),$(call mend_run,$(test),1.5, +cases_root=tests/cases_133/ +period_ns=7.5))
+.PHONY: bench-mend2 bench-mend2-short bench-mend2-zero bench-mend2-zero-133 bench-mend2-before
+bench-mend2: bench-mend2-short bench-mend2-zero bench-mend2-zero-133
+
+bench-mend2-short:
+	DESIGN=mend2/toulon_chip_mend2.json OUT=build/bench_mend2 tb/run.sh \
+	    $(foreach test,$(MEND2_SHORT),$(call mend_run,$(test),1.5)) \
+	    $(foreach test,$(MEND2_SHORT),$(call mend_run,$(test),1.5, $(MEND2_133)))
+
+bench-mend2-zero:
+	DESIGN=mend2/toulon_chip_mend2.json OUT=build/bench_mend2_zero tb/run.sh $(call mend_run,parser_zero_65k:53,1.5)
+
+bench-mend2-zero-133:
+	DESIGN=mend2/toulon_chip_mend2_133.json OUT=build/bench_mend2_zero_133 tb/run.sh $(call mend_run,parser_zero_65k:53,1.5, $(MEND2_133))
 
 bench-mend2-before:
 	@if DESIGN=mend/toulon_chip_mend.json OUT=build/bench_mend2_before \
@@ -161,22 +174,25 @@ workload_bad:
 	@echo "workload_bad: failed as it must, on SLICES_PASSED and without a figure"
 
 # continuous integration
-# Six lanes run side by side: the sign-off bench of the newest RTL, release
-# 1.4's, at 133 MHz, the model and long-header runs with the design checks
-# of the configurations, and the flows of release 1.0, of the grade, of the
-# compact outline and of release 1.4 with the checks on their placed
-# designs. Every step runs,
+# Seven lanes run side by side: the sign-off bench of the newest RTL,
+# release 1.5's, at 133 MHz, the model and long-header runs with the design
+# checks of the configurations, and the flows of release 1.0, of the grade,
+# of the compact outline and of releases 1.4 and 1.5 with the checks on
+# their placed designs; the long tests of the mended faults follow the
+# flows, and the tests of release 1.5 on release 1.4 have a lane of their
+# own, so that no lane takes much longer than the bench. Every step runs,
 # each prints its time, and the closing line counts them. The longer bench
 # runs on broken inputs, the letterbox and the random-start reset runs are
 # in make signoff.
 CI_LANE_BENCH = ci-bench
 CI_LANE_MODEL = ci-design-1-0 ci-design-1-1 ci-design-1-2 ci-design-1-3 ci-design-1-4 ci-design-1-5 eco1-rtl-check model-check \
-	bench-windows workload_bad bench-mend bench-mend-before bench-mend2 bench-mend2-before
-CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad compact_utilization_bad $(CI_EQUIVALENCE) ci-early
-CI_LANE_GRADE = ci-grade-flow ci-grade-early
-CI_LANE_COMPACT = ci-compact-flow ci-compact-early
-CI_LANE_MEND = ci-mend-flow ci-mend-early ci-mend2-flow ci-mend2-early
-CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW) $(CI_LANE_GRADE) $(CI_LANE_COMPACT) $(CI_LANE_MEND)
+	bench-windows workload_bad bench-mend
+CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad compact_utilization_bad $(CI_EQUIVALENCE) ci-early bench-mend-before
+CI_LANE_GRADE = ci-grade-flow ci-grade-early bench-mend2-zero
+CI_LANE_COMPACT = ci-compact-flow ci-compact-early bench-mend2-zero-133
+CI_LANE_MEND = ci-mend-flow ci-mend-early ci-mend2-flow ci-mend2-early bench-mend2-short
+CI_LANE_BEFORE = bench-mend2-before
+CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW) $(CI_LANE_GRADE) $(CI_LANE_COMPACT) $(CI_LANE_MEND) $(CI_LANE_BEFORE)
 CI_LOGS = build/ci
 CI_FLOW_THREADS ?= 4
 CI_BENCH_JOBS ?= 8
@@ -199,6 +215,7 @@ ci:
 	( $(call ci_lane,grade,$(CI_LANE_GRADE)) ) & \
 	( $(call ci_lane,compact,$(CI_LANE_COMPACT)) ) & \
 	( $(call ci_lane,mend,$(CI_LANE_MEND)) ) & \
+	( $(call ci_lane,before,$(CI_LANE_BEFORE)) ) & \
 	wait; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
