@@ -527,21 +527,25 @@ never re-encoded, so its rate falls by picture drops alone.
 Continuous integration
 ----------------------
 
-``make ci`` runs four lanes side by side. The first runs the sign-off
-bench of the newest RTL (release 1.1's) at the grade's 7.5 ns with
-coverage and mutants. The second runs the design checks of 1.0 and 1.1,
+``make ci`` runs seven lanes side by side. The first runs the sign-off
+bench of the newest RTL (release 1.5's) at the grade's 7.5 ns with
+coverage and mutants. The second runs the design checks of 1.0 to 1.5,
 the check that the patched copies are ``rtl/`` with ``eco/eco1.patch``,
 the model's self-tests with both case sets regenerated and compared, the
-long-header run at windows 48 and 64 and the workload's failure on a
-held-back row (``make workload_bad``). The third runs synthesis and the
-1.0 flow through placement, with the checks on the placed design, the
-floorplan check and its failure on broken layouts, the equivalence proof
-of the placed, scan-stitched netlist and the early sign-off. The fourth
-runs the grade's synthesis and flow through placement with its placed
-checks and early sign-off. The benches of 1.0 and 1.1 at 120 MHz, the
-sequencer's broken input, the letterbox at settings 0 and 1 at both
-clocks and the reset runs from random starts run in ``make signoff``,
-not in CI.
+long-header run at windows 48 and 64, the workload's failure on a
+held-back row (``make workload_bad``) and the long tests of release 1.4.
+The third runs synthesis and the 1.0 flow through placement, with the
+checks on the placed design, the floorplan check and its failure on
+broken layouts, the equivalence proof of the placed, scan-stitched
+netlist and the early sign-off, then the tests of release 1.4 on release
+1.1, which must fail. The fourth, fifth and sixth run the flows of the
+grade, of the compact outline and of releases 1.4 and 1.5 through
+placement with their placed checks and early sign-off, each followed by
+a part of release 1.5's long tests (``make bench-mend2`` in three
+parts). The seventh runs the tests of release 1.5 on release 1.4, which
+must fail. The benches of 1.0 and 1.1 at 120 MHz, the sequencer's broken
+input, the letterbox at settings 0 and 1 at both clocks and the reset
+runs from random starts run in ``make signoff``, not in CI.
 
 .. list-table:: CI rehearsals on clean clones
    :header-rows: 1
@@ -565,11 +569,19 @@ not in CI.
      - 55.4 minutes, on an idle machine (``ci: 18 passed, 0 failed in
        3326 s``, record ``ci_rehearsal``); every lane but the sign-off
        bench within 8.1 minutes
+   * - 9c81a13
+     - 29 in six lanes
+     - 67.5 minutes, on an idle machine (``ci: 29 passed, 0 failed in
+       4051 s``), every long bench in the model lane
+   * - 90404f6
+     - 31 in seven lanes
+     - 18.3 minutes, on an idle machine (``ci: 31 passed, 0 failed in
+       1098 s``, record ``ci_rehearsal``)
 
-The target is about 20 minutes and is not met. At bd3b863 the bench lane
-(bench 21 minutes, then coverage and mutants) and the model lane with its
-two bench builds took about 42 minutes each, and the flow lanes ended
-within 3 minutes. No rehearsal ran on an idle machine at that commit.
+The target is about 20 minutes and is met at 90404f6. The sign-off bench
+lane, which set the time up to release 1.4, takes 911 s since the
+testbench builds in minutes; the longest lane is the tests of release 1.5
+on release 1.4.
 
 Open items
 ----------
@@ -602,9 +614,9 @@ Open items
   plays its packets 75.2 us apart. The grade's cases are timed from slice
   starts measured at 8.333 and 7.5 ns only, and the macroblock probe
   (``tests/measure/run.sh``) runs at 8.333 ns only.
-- The ID register is not changed in 1.1 or 1.2. Software tells 1.1 and
-  1.2 from 1.0 by writing CONTROL[13:12] and reading it back, and cannot
-  tell 1.2 from 1.1.
+- The ID register is not changed in 1.1, 1.2, 1.4 or 1.5. Software tells
+  the later releases from 1.0 by writing CONTROL[13:12] and reading it
+  back, and cannot tell 1.2, 1.4 or 1.5 from 1.1.
 - Output depends on arrival time where a slice is passed (B1), and
   temporal direct in passed B slices is not protected by the skip rule
   (B5). Rows B6, B7, B10, B11 and B13 stand as Toulon-TRT integration and
@@ -615,16 +627,10 @@ Open items
   ``mutant_tests`` and ``signoff_eco1``), not proved.
 - The RTL check of 1.0 proves all but 8 of 24,412 compare points, which
   rest on 20,000 random cycles.
-- The design holds 45,107 cells (1.0), 45,426 in synthesis of 1.1 and
-  45,439 at 7.5 ns, against the planned 45,000. The plan was corrected
+- The design holds 45,107 cells (1.0), 45,426 in synthesis of 1.1,
+  45,439 at 7.5 ns, 45,575 in 1.4 and 48,493 in 1.5, against the planned
+  45,000. The plan was corrected
   from 31,000 after the first full pass (Toulon-TRT specification,
   Targets).
 - The own checks run under ``make signoff``, not in CI, since they need
   the routed layout.
-- CI takes 55.4 minutes on an idle machine (record ``ci_rehearsal``,
-  d8694d3) against about 20 asked. The lane of the sign-off bench with
-  coverage and mutants takes all of it: the sign-off command builds the
-  locked testbench at its own optimization level, about 13.5 minutes a
-  build, for the bench, coverage, mutants and the bit-window benches. The
-  other lanes end within 8.1 minutes, since the project's own bench
-  builds compile unoptimized.

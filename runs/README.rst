@@ -53,6 +53,8 @@ make_signoff, e2fa4ff      all three, part   n/a       n/a        n/a     n/a   
 make_signoff, 8452beb      stopped, lock     n/a       n/a        n/a     n/a       n/a    n/a
 make_signoff, 60819c1      all three, pass   +0.087    0.000      +0.106  n/a       0      n/a
 ci_rehearsal               CI, 55.4 min      n/a       n/a        n/a     n/a       n/a    n/a
+ci_rehearsal, 9c81a13      CI, 67.5 min      n/a       n/a        n/a     n/a       n/a    n/a
+ci_rehearsal, 90404f6      CI, 18.3 min      n/a       n/a        n/a     n/a       n/a    n/a
 skipped_tail               bench, 1.1, 1.4   n/a       n/a        n/a     n/a       n/a    n/a
 release_1_4, layout        1.4, routed       +0.098    0.000      +0.122  n/a       0      n/a
 release_1_4, sign-off 133  sign-off 1.4      +0.094    0.000      +0.120  n/a       0      899,202
