@@ -593,6 +593,10 @@ output_pid_switch    streams that take turns on PIDs 0x100 and 0x101, VIDEO_PID 
 output_pid_late      streams that end with an all-skip picture of 20x10 to 40x20 macroblocks
                      and a closing unit of their own, VIDEO_PID written 0 to 20,000 core
                      cycles after the last packet, while that picture is still re-encoded
+output_pid_window    streams that take turns on PIDs 0x100 and 0x101 with packets of the PID
+                     left passed between theirs, each opened by an IDR picture whose PES
+                     header of 196 bytes ends in its second packet, and the passed packet
+                     behind it after 0 to 23 idle ts_in_clk cycles
 ===================  ===========================================================================
 
 The bench plays a case's packets in bursts at 27 MHz unless its
