@@ -64,4 +64,9 @@ release_1_5, layout        1.5, routed       +0.062    0.000      +0.113  n/a   
 release_1_5, gate sim      sign-off, fail    n/a       n/a        n/a     n/a       n/a    1,060,724
 release_1_5, sign-off 133  sign-off 1.5      +0.070    0.000      +0.094  n/a       0      1,060,720
 release_1_5, sign-off 120  sign-off 1.5      +0.903    0.000      +0.094  n/a       0      1,060,720
+signoff_tb_1_5, 1.0        sign-off 1.0      +0.565    0.000      +0.117  n/a       0      890,609
+signoff_tb_1_5, 1.1        sign-off 1.1      +0.546    0.000      +0.117  n/a       0      891,275
+signoff_tb_1_5, 1.4 133    sign-off 1.4      +0.094    0.000      +0.120  n/a       0      899,202
+signoff_tb_1_5, 1.4 120    sign-off 1.4      +0.927    0.000      +0.120  n/a       0      899,202
+signoff_tb_1_5, 1.2        sign-off, part    n/a       n/a        n/a     n/a       n/a    n/a
 =========================  ================  ========  =========  ======  ========  =====  ==========

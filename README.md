@@ -100,6 +100,7 @@ Closed:
 - Release 1.5: PES headers held in the input FIFO ahead of their access unit, zero runs over 65,000 bytes and the PID at a VIDEO_PID change mended at their cause, each with a test that fails on release 1.4 and passes on 1.5 at both clocks (`make bench-mend2-before`, `make bench-mend2`), laid out once (`make mend2`), own checks passed, `SIGNOFF PASS` at 7.5 ns and at 8.333 ns, 31 passed each (`release_1_5`).
 - The testbench builds its runs in about 2 minutes instead of 32, with one initial block a run.
 - CI within about 20 minutes: 18.3 minutes idle, 31 steps in seven lanes (`ci_rehearsal`, 90404f6).
+- Releases 1.0, 1.1 and 1.4 at both clocks signed off again on the testbench of 1.5 (`SIGNOFF PASS` each, same slacks), on the five layouts rebuilt from a clean clone of e1c3cf4 with 47 of 47 release digests equal; `sequencer_bad`, `bench-letterbox` and `resets_random` passed beside them (`signoff_tb_1_5`).
 
 Open:
 
@@ -114,7 +115,7 @@ Open:
 - Packets of the old PID that arrive while the chip still holds more of the old stream than one open packet can leave ahead of that data after a VIDEO_PID change (interface, VIDEO_PID).
 - The packetizer's wait for a new PES packet's PID is reached by a test at 120 MHz only, and no test sends a passed packet of the same PID as a PES packet just opened (`release_1_5`).
 - The module benches of `tests/unit` test `rtl/` only; their demux and packetizer vectors predate the rules of 1.4 and 1.5.
-- Releases 1.4 and 1.5 have no release run, no hand-off views, and `make signoff` has not yet run with their four sign-offs.
+- Releases 1.4 and 1.5 have no release run and no hand-off views, and `make signoff` has not run whole with its seven sign-offs; its parts ran separately on the same sources (`release_1_5`, `signoff_tb_1_5`), and the run of 1.2 on the testbench of 1.5 did not finish.
 - Output depends on arrival time where a slice is passed (B1), temporal direct in passed B slices is not protected (B5), and rows B6, B7, B10, B11 and B13 stand.
 - Mutant survivors 97 and 105 are judged equivalent at the pins by reasoning, not proved.
 - The RTL check of 1.0 leaves 8 of 24,412 compare points to 20,000 random cycles.
@@ -176,10 +177,10 @@ least memory left), and a part during which the kernel killed a process
 for lack of memory fails. At most `SIGNOFF_RUNS` sign-off runs (2) go at
 once, on `SIGNOFF_JOBS` cores (6) each, since one run peaks at 18 to
 23 GB of the machine's 48 GB; on 15 cores the whole run took about 4.6
-hours with three sign-offs (`make_signoff`). The two sign-offs of 1.5
-took under an hour each side by side, since the testbench now builds in
-minutes, so the seven should end within about four hours; this has not
-been run. The own checks come with eight `*_bad`
+hours with three sign-offs (`make_signoff`). On the testbench of 1.5 a
+sign-off takes 51 to 92 minutes, two at a time (`release_1_5`,
+`signoff_tb_1_5`), so the seven should end within about four and a half
+hours; they have not run in one command. The own checks come with eight `*_bad`
 targets, which pass only when their check fails on a broken input. A
 failing own check counts as open only while `signoff/pending` lists it.
 The release runs take the same build and admit nothing open:
