@@ -68,5 +68,5 @@ signoff_tb_1_5, 1.0        sign-off 1.0      +0.565    0.000      +0.117  n/a   
 signoff_tb_1_5, 1.1        sign-off 1.1      +0.546    0.000      +0.117  n/a       0      891,275
 signoff_tb_1_5, 1.4 133    sign-off 1.4      +0.094    0.000      +0.120  n/a       0      899,202
 signoff_tb_1_5, 1.4 120    sign-off 1.4      +0.927    0.000      +0.120  n/a       0      899,202
-signoff_tb_1_5, 1.2        sign-off, part    n/a       n/a        n/a     n/a       n/a    n/a
+signoff_tb_1_5, 1.2        stopped, 30 pass  n/a       n/a        n/a     n/a       n/a    n/a
 =========================  ================  ========  =========  ======  ========  =====  ==========

@@ -47,7 +47,7 @@ toulon_chip (1.0)           PASS, 30 passed  +0.565  +0.117  92.8, 92.6       10
 toulon_chip_eco1 (1.1)      PASS, 32 passed  +0.546  +0.117  92.8, 92.6       100, 90       42.51  213     77.9 min, 20.7 GB
 toulon_chip_mend_133 (1.4)  PASS, 32 passed  +0.094  +0.120  92.8, 92.4       100, 95       47.57  214     65.2 min, 22.7 GB
 toulon_chip_mend (1.4)      PASS, 32 passed  +0.927  +0.120  92.8, 92.4       100, 90       43.04  213     92.2 min, 19.7 GB
-toulon_chip_133 (1.2)       not finished
+toulon_chip_133 (1.2)       stopped, 30 passed
 ==========================  ===============  ======  ======  ===============  ============  =====  ======  =================
 
 The verdict lines name the items not applicable: ``frozen, rebuilt,
@@ -60,8 +60,8 @@ against 42.55 mW there, on a layout with the same digests; the cause of
 these differences was not traced. The control survivors are the
 syntax decoder's 8,191-bit limit in each run and, in the runs at 90%,
 ``u_ts_input.sample_valid`` never reset, the two survivors of
-``signoff_eco1``. The own checks of 1.0 and 1.4
-passed (13.4 and 14.9 minutes).
+``signoff_eco1``. The own checks of 1.0, 1.4
+and 1.1 passed (13.4, 14.9 and 18.0 minutes).
 
 The bench runs outside the sign-off command ``make sequencer_bad``,
 ``make bench-letterbox`` and ``make resets_random`` passed beside the
@@ -73,9 +73,10 @@ What was not done
 -----------------
 
 - The run of ``toulon_chip_133`` (release 1.2) waited for a slot until
-  about 05:15 and was stopped unfinished to leave time to hand in the
-  work; its bench passed alone (above), and its layout equals the
-  release's by its digests.
+  05:12 and was stopped at 06:27 to leave time to hand in the work, with
+  no verdict: 30 checks had passed, drc, gatesim, mutants (100% and 90%)
+  and coverage (92.8% and 92.6%) among them, and the planted fault's
+  check and the record had not ended. Its own checks did not run.
 - The two sign-offs of release 1.5 were not repeated here; they passed at
   9c81a13 on a layout with the same digests (record ``release_1_5``).
 - ``make signoff`` itself, with its seven sign-offs in one command, has

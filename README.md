@@ -115,7 +115,7 @@ Open:
 - Packets of the old PID that arrive while the chip still holds more of the old stream than one open packet can leave ahead of that data after a VIDEO_PID change (interface, VIDEO_PID).
 - The packetizer's wait for a new PES packet's PID is reached by a test at 120 MHz only, and no test sends a passed packet of the same PID as a PES packet just opened (`release_1_5`).
 - The module benches of `tests/unit` test `rtl/` only; their demux and packetizer vectors predate the rules of 1.4 and 1.5.
-- Releases 1.4 and 1.5 have no release run and no hand-off views, and `make signoff` has not run whole with its seven sign-offs; its parts ran separately on the same sources (`release_1_5`, `signoff_tb_1_5`), and the run of 1.2 on the testbench of 1.5 did not finish.
+- Releases 1.4 and 1.5 have no release run and no hand-off views, and `make signoff` has not run whole with its seven sign-offs; its parts ran separately on the same sources (`release_1_5`, `signoff_tb_1_5`), and the run of 1.2 on the testbench of 1.5 was stopped without a verdict after 30 checks had passed.
 - Output depends on arrival time where a slice is passed (B1), temporal direct in passed B slices is not protected (B5), and rows B6, B7, B10, B11 and B13 stand.
 - Mutant survivors 97 and 105 are judged equivalent at the pins by reasoning, not proved.
 - The RTL check of 1.0 leaves 8 of 24,412 compare points to 20,000 random cycles.
