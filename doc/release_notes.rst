@@ -3,12 +3,13 @@ Toulon-TRT release notes
 
 Toulon-TRT is a single-program H.264 transrater chip in IHP SG13G2. It
 passes every PID of one MPEG-2 transport stream but one video PID, whose
-rate it lowers, and its core runs at 120 MHz. Four releases have been
+rate it lowers, and its core runs at 120 MHz. Five releases have been
 signed off. Release 1.0 is the chip itself, release 1.1 adds the backlog
 margin (CONTROL[13:12]) as a functional ECO on the routed 1.0 database,
-release 1.2 is a 133 MHz grade of release 1.1 in a layout of its own, and
+release 1.2 is a 133 MHz grade of release 1.1 in a layout of its own,
 release 1.4 mends ten faults of the parser, the syntax decoder and the TS
-output in a new layout that serves both clocks.
+output in a new layout that serves both clocks, and release 1.5 mends
+three faults of release 1.4 in a new layout that serves both clocks.
 
 Each release was signed off twice on the same build, first by a
 sign-off run whose figures stand in the sign-off table and then by a
