@@ -126,7 +126,7 @@ def run(beats, config=None, schedule=()):
     packetizer = Packetizer(config.video_pid, counters)
     encoder = Encoder(config, counters, rate_control, packetizer)
     emitter = Emitter(encoder)
-    parser = Parser(config, counters, emitter, rate_control)
+    parser = Parser(config, counters, emitter, rate_control, drain=packetizer.flush)
     parser.run(demux.records)
 
     # with video_enable 0 at the end, the packet open when it went off has been completed

@@ -350,11 +350,12 @@ class AccessUnit:
 
 
 class Parser:
-    def __init__(self, config, counters, emitter, rate_control):
+    def __init__(self, config, counters, emitter, rate_control, drain=None):
         self.config = config
         self.counters = counters
         self.emitter = emitter
         self.rate_control = rate_control
+        self.drain = drain
         self.sets = ParameterSets()
         self.predictor = InputPredictor()
         self.totals = TotalField()
@@ -393,7 +394,7 @@ class Parser:
             if tag == 0:
                 self.es.append(data)
             elif tag == 2:
-                self.events.append({'kind': 'break', 'position': len(self.es)})
+                self.events.append({'kind': 'break', 'position': len(self.es), 'marked': bool(data & 1)})
 
     def next_break(self, event_index):
         for index in range(event_index, len(self.events)):
@@ -413,12 +414,22 @@ class Parser:
                 zeros = 0
         return None
 
+    def pass_breaks(self, end):
+        """Breaks up to event index end are behind the parser. At a marked break every
+        earlier unit has left, and the open output packet is completed."""
+        for index in range(self.break_cursor, end):
+            event = self.events[index]
+            if event['kind'] == 'break' and event['marked'] and self.drain is not None:
+                self.drain()
+        self.break_cursor = max(self.break_cursor, end)
+
     def run(self, records):
         self.load(records)
         position = 0
         event_index = 0
         mode = 'discard'
         self.last_attached = -1
+        self.break_cursor = 0
         while True:
             if mode == 'discard':
                 resume = None
@@ -429,7 +440,9 @@ class Parser:
                         resume = index
                         break
                 if resume is None:
+                    self.pass_breaks(len(self.events))
                     return
+                self.pass_breaks(resume)
                 position = self.events[resume]['position']
                 event_index = resume + 1
                 mode = 'hunt'
@@ -445,6 +458,7 @@ class Parser:
                 self.close_au()
                 position = limit
                 event_index = break_index + 1
+                self.pass_breaks(event_index)
                 mode = 'discard'
                 continue
 
@@ -458,6 +472,7 @@ class Parser:
                 self.close_au()
                 position = limit
                 event_index = break_index + 1
+                self.pass_breaks(event_index)
                 mode = 'discard'
                 continue
             following = self.next_start(nal.header, limit)
@@ -485,6 +500,7 @@ class Parser:
                 self.close_au()
                 position = limit
                 event_index = break_index + 1
+                self.pass_breaks(event_index)
                 mode = 'discard'
                 continue
             position = nal.end

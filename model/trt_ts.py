@@ -64,16 +64,19 @@ class Demux:
         self.records = []
         self.passed = []
 
-    def send_break(self):
+    def send_break(self, marked=False):
         pid = self.selection[0]
-        self.records.append((TAG_BREAK, 0, pid))
+        self.records.append((TAG_BREAK, 1 if marked else 0, pid))
         self.records.append((TAG_COMMIT, 1, pid))
 
     def packet(self, data, err, complete, video_pid, video_enable, overflow=False):
         if (video_pid, video_enable) != self.selection:
+            # a selection left with video marks its break, where the rebuilt
+            # data ahead of it is completed
+            marked = self.selection[1]
             self.selection = (video_pid, video_enable)
             self.state.lose()
-            self.send_break()
+            self.send_break(marked)
 
         if len(data) < 3:
             return
