@@ -1859,8 +1859,9 @@ def same_either_way(beats, config, result, timed_registers):
 
 def all_cases():
     """The cases above and those of the parser and output tests, which build on this module."""
-    from model import cases_mend2, cases_output, cases_parser
-    return {**CASES, **cases_parser.CASES, **cases_output.CASES, **cases_mend2.CASES}
+    from model import cases_mend2, cases_mend3, cases_output, cases_parser
+    return {**CASES, **cases_parser.CASES, **cases_output.CASES, **cases_mend2.CASES,
+            **cases_mend3.CASES}
 
 
 def main(argv=None):
