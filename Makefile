@@ -38,6 +38,8 @@ SIGNOFF_CONFIG_MEND = signoff/toulon_chip_mend.toml
 SIGNOFF_CONFIG_MEND_133 = signoff/toulon_chip_mend_133.toml
 SIGNOFF_CONFIG_MEND2 = signoff/toulon_chip_mend2.toml
 SIGNOFF_CONFIG_MEND2_133 = signoff/toulon_chip_mend2_133.toml
+SIGNOFF_CONFIG_MEND3 = signoff/toulon_chip_mend3.toml
+SIGNOFF_CONFIG_MEND3_133 = signoff/toulon_chip_mend3_133.toml
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -49,6 +51,7 @@ include tools/tools.mk
 -include flow/compact.mk
 -include flow/mend.mk
 -include flow/mend2.mk
+-include flow/mend3.mk
 -include tests/faults/faults.mk
 
 .PHONY: synth ci ci-bench ci-flow ci-early model-check cases
@@ -160,6 +163,27 @@ bench-mend2-before:
 	    echo "bench-mend2-before: $$failed of $(words $(MEND2_TESTS)) tests failed on release 1.4"; exit 1; fi; \
 	echo "bench-mend2-before: all $(words $(MEND2_TESTS)) tests fail on release 1.4, as they must"
 
+# Release 1.6's tests, at both clocks from one build, must both fail on
+# release 1.5's RTL, the fault that they were written for.
+MEND3_TESTS = output_pid_drain:61 output_enable_drain:62
+
+.PHONY: bench-mend3 bench-mend3-before
+bench-mend3:
+	DESIGN=mend3/toulon_chip_mend3.json OUT=build/bench_mend3 tb/run.sh \
+	    $(foreach test,$(MEND3_TESTS),$(call mend_run,$(test),1.6)) \
+	    $(foreach test,$(MEND3_TESTS),$(call mend_run,$(test),1.6, $(MEND2_133)))
+
+bench-mend3-before:
+	@if DESIGN=mend2/toulon_chip_mend2.json OUT=build/bench_mend3_before \
+	    tb/run.sh $(foreach test,$(MEND3_TESTS),$(call mend_run,$(test),1.5)) \
+	    $(foreach test,$(MEND3_TESTS),$(call mend_run,$(test),1.5, $(MEND2_133))) \
+	    > build/bench_mend3_before.txt; then echo "bench-mend3-before: release 1.5 passed them all"; exit 1; fi
+	@cat build/bench_mend3_before.txt
+	@failed=$$(grep -c 'BENCH FAIL: [0-9]* errors in test ' build/bench_mend3_before.txt); \
+	if [ "$$failed" -ne $$(( 2 * $(words $(MEND3_TESTS)) )) ]; then \
+	    echo "bench-mend3-before: $$failed of $$(( 2 * $(words $(MEND3_TESTS)) )) runs failed on release 1.5"; exit 1; fi; \
+	echo "bench-mend3-before: all $$(( 2 * $(words $(MEND3_TESTS)) )) runs fail on release 1.5, as they must"
+
 # The workload figure counts only for a re-encoded row. A broken input, the
 # workload held behind an all-skip picture so that its slice is passed, must
 # fail the workload run on SLICES_PASSED and print no figure.
@@ -224,10 +248,10 @@ ci:
 	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
 
-# the bench, coverage and mutants run on the newest RTL, release 1.5's, at
+# the bench, coverage and mutants run on the newest RTL, release 1.6's, at
 # 133 MHz; the other benches run in make signoff
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG_MEND2_133) --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG_MEND3_133) --only lock,design,bench,coverage,mutants -j $(CI_BENCH_JOBS) --out build/signoff_bench
 
 ci-design-1-0:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff_design_1_0
@@ -243,6 +267,9 @@ ci-design-1-4:
 
 ci-design-1-5:
 	signoff run $(SIGNOFF_CONFIG_MEND2) --only lock,design --out build/signoff_design_1_5
+
+ci-design-1-6:
+	signoff run $(SIGNOFF_CONFIG_MEND3) --only lock,design --out build/signoff_design_1_6
 
 ci-design-1-3:
 	signoff run $(SIGNOFF_CONFIG_COMPACT) --only lock,design --out build/signoff_design_1_3
@@ -277,6 +304,15 @@ ci-mend2-flow:
 
 ci-mend2-early:
 	signoff run $(SIGNOFF_CONFIG_MEND2_133) --early $(MEND2_DIR)/place/toulon_chip.def --out build/signoff_early_1_5
+
+ci-mend3-flow:
+	$(MAKE) mend3-synth
+	$(MAKE) mend3-place
+	$(MAKE) mend3-placed-checks
+	$(MAKE) mend3-check_floorplan
+
+ci-mend3-early:
+	signoff run $(SIGNOFF_CONFIG_MEND3_133) --early $(MEND3_DIR)/place/toulon_chip.def --out build/signoff_early_1_6
 
 ci-mend-early:
 	signoff run $(SIGNOFF_CONFIG_MEND_133) --early $(MEND_DIR)/place/toulon_chip.def --out build/signoff_early_1_4
@@ -317,6 +353,8 @@ SIGNOFF_OUT_MEND ?= build/signoff/toulon_chip_mend
 SIGNOFF_OUT_MEND_133 ?= build/signoff/toulon_chip_mend_133
 SIGNOFF_OUT_MEND2 ?= build/signoff/toulon_chip_mend2
 SIGNOFF_OUT_MEND2_133 ?= build/signoff/toulon_chip_mend2_133
+SIGNOFF_OUT_MEND3 ?= build/signoff/toulon_chip_mend3
+SIGNOFF_OUT_MEND3_133 ?= build/signoff/toulon_chip_mend3_133
 SIGNOFF_RUNS ?= 2
 SIGNOFF_JOBS ?= 6
 SIGNOFF_PARALLEL ?= 6
@@ -339,15 +377,17 @@ layout_part = $(MEASURED) --label $(1) --summary $(MEASURE_DIR)/$(1).txt --outpu
 
 .PHONY: signoff layout-1-0 layout-1-1 layout-1-2 layout-1-4 signoff-1-0 signoff-1-1 signoff-1-2
 .PHONY: signoff-1-4 signoff-1-4-120 signoff-1-5 signoff-1-5-120 layout-1-5 signoff-digests
+.PHONY: signoff-1-6 signoff-1-6-120 layout-1-6
 .PHONY: bench-extras own-checks release-digests measured_run_bad
-BENCH_EXTRAS = sequencer_bad bench-letterbox resets_random bench-mend bench-mend-before bench-mend2 bench-mend2-before
+BENCH_EXTRAS = sequencer_bad bench-letterbox resets_random bench-mend bench-mend-before bench-mend2 bench-mend2-before \
+	bench-mend3 bench-mend3-before
 SIGNOFF_LOGS = build/signoff.log build/signoff_eco1.log build/signoff_133.log build/signoff_mend_133.log build/signoff_mend.log \
-	build/signoff_mend2_133.log build/signoff_mend2.log
+	build/signoff_mend2_133.log build/signoff_mend2.log build/signoff_mend3_133.log build/signoff_mend3.log
 signoff:
 	rm -rf $(MEASURE_DIR); mkdir -p $(MEASURE_DIR)
 	@start=$$(date +%s); status=0; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --output-sync=target signoff-1-0 signoff-1-1 signoff-1-2 signoff-1-4 signoff-1-4-120 \
-	    signoff-1-5 signoff-1-5-120 signoff-digests bench-extras \
+	    signoff-1-5 signoff-1-5-120 signoff-1-6 signoff-1-6-120 signoff-digests bench-extras \
 	    || status=$$?; \
 	echo "make signoff: the parts"; cat $(MEASURE_DIR)/*.txt; \
 	for log in $(SIGNOFF_LOGS); do echo "$$log: $$(grep -h '^SIGNOFF' $$log 2>/dev/null || echo 'no verdict')"; done; \
@@ -368,6 +408,9 @@ layout-1-4:
 
 layout-1-5:
 	@$(call layout_part,layout-1-5,$(MAKE) mend2)
+
+layout-1-6:
+	@$(call layout_part,layout-1-6,$(MAKE) mend3)
 
 signoff-1-0: layout-1-0
 	@$(call signoff_part,signoff-1-0,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),build/signoff.log,own-checks)
@@ -398,7 +441,16 @@ signoff-1-5-120: layout-1-5 layout-1-2
 	    --folder $(SIGNOFF_OUT_MEND2) $(SIGNOFF_SLOTS) -- signoff run $(SIGNOFF_CONFIG_MEND2) --out $(SIGNOFF_OUT_MEND2) -j $(SIGNOFF_JOBS); \
 	status=$$?; $(SIGNOFF_SUMMARY) build/signoff_mend2.log; exit $$status
 
-signoff-digests: layout-1-0 layout-1-1 layout-1-2 layout-1-4 layout-1-5
+# release 1.6 as 1.5
+signoff-1-6: layout-1-6 layout-1-2
+	@$(call signoff_part,signoff-1-6,$(SIGNOFF_CONFIG_MEND3_133),$(SIGNOFF_OUT_MEND3_133),build/signoff_mend3_133.log,mend3-own-checks)
+
+signoff-1-6-120: layout-1-6 layout-1-2
+	@$(MEASURED) --label signoff-1-6-120 --summary $(MEASURE_DIR)/signoff-1-6-120.txt --output build/signoff_mend3.log \
+	    --folder $(SIGNOFF_OUT_MEND3) $(SIGNOFF_SLOTS) -- signoff run $(SIGNOFF_CONFIG_MEND3) --out $(SIGNOFF_OUT_MEND3) -j $(SIGNOFF_JOBS); \
+	status=$$?; $(SIGNOFF_SUMMARY) build/signoff_mend3.log; exit $$status
+
+signoff-digests: layout-1-0 layout-1-1 layout-1-2 layout-1-4 layout-1-5 layout-1-6
 	@$(MEASURED) --label release-digests --summary $(MEASURE_DIR)/release-digests.txt -- $(MAKE) release-digests
 
 bench-extras:
