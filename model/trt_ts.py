@@ -59,6 +59,7 @@ class VideoState:
 class Demux:
     def __init__(self, video_pid, video_enable, counters):
         self.selection = (video_pid, video_enable)
+        self.selection_data = False
         self.counters = counters
         self.state = VideoState()
         self.records = []
@@ -71,10 +72,11 @@ class Demux:
 
     def packet(self, data, err, complete, video_pid, video_enable, overflow=False):
         if (video_pid, video_enable) != self.selection:
-            # a selection left with video marks its break, where the rebuilt
-            # data ahead of it is completed
-            marked = self.selection[1]
+            # a selection left with video that has committed records marks its
+            # break, where the rebuilt data ahead of it is completed
+            marked = self.selection[1] and self.selection_data
             self.selection = (video_pid, video_enable)
+            self.selection_data = False
             self.state.lose()
             self.send_break(marked)
 
@@ -121,9 +123,11 @@ class Demux:
             self.records.append((TAG_COMMIT, 0, pid))
             self.send_break()
             self.counters['overflows'] += 1
+            self.selection_data = True
         elif records:
             self.records += [record + (pid,) for record in records]
             self.records.append((TAG_COMMIT, 1, pid))
+            self.selection_data = True
         if pcr is not None:
             self.passed.append((pcr_packet(video_pid, pcr), True))
 

@@ -94,6 +94,7 @@ module ts_demux (
     reg  [12:0] selected_pid;
     reg         selected_enable;
     reg         selection_known;
+    reg         selection_data;
     reg  [3:0]  counter;
     reg         counter_known;
     reg  [1:0]  pes;
@@ -109,6 +110,7 @@ module ts_demux (
     reg  [DRAINS-1:0] drain_match;
     wire        drains_full;
     wire        drain_push;
+    wire        drain_opens;
 
     // step decode
     reg         emit_record;
@@ -482,8 +484,8 @@ module ts_demux (
         pass_pcr = 1'b0;
         pass_hold = |drain_match;
         last_step = 1'b1;
-        // with four drains open, a new selection waits for the oldest to end
-        selection_changed = selection_known & ~(drains_full & selected_enable) &
+        // with four drains open, a change that opens a fifth waits for the oldest to end
+        selection_changed = selection_known & ~(drains_full & drain_opens) &
                             ((cfg_video_pid != selected_pid) | (cfg_video_enable != selected_enable));
 
         if (head_abort) begin
@@ -496,10 +498,10 @@ module ts_demux (
             end
         end else if (head_first) begin
             if (selection_changed) begin
-                // the break is marked when the selection left had video
+                // the break is marked when the change opens a drain
                 emit_record = (step != 3'd2);
                 record_tag = (step == 3'd0) ? TAG_BREAK : TAG_COMMIT;
-                record_data = {7'd0, (step == 3'd1) | ((step == 3'd0) & selected_enable)};
+                record_data = {7'd0, (step == 3'd1) | ((step == 3'd0) & drain_opens)};
                 last_step = (step == 3'd2);
             end
         end else if (index != 8'd0) begin
@@ -557,6 +559,7 @@ module ts_demux (
             selected_pid <= 13'd0;
             selected_enable <= 1'b0;
             selection_known <= 1'b0;
+            selection_data <= 1'b0;
             counter <= 4'd0;
             counter_known <= 1'b0;
             pes <= PES_IDLE;
@@ -586,12 +589,13 @@ module ts_demux (
                     records_sent <= 1'b0;
                     outcome_error <= 1'b0;
                     outcome_continuity <= 1'b0;
-                    if (~drains_full | ~selected_enable) begin
+                    if (~drains_full | ~drain_opens) begin
                         selected_pid <= cfg_video_pid;
                         selected_enable <= cfg_video_enable;
                     end
                     selection_known <= 1'b1;
                     if (selection_changed) begin
+                        selection_data <= 1'b0;
                         counter_known <= 1'b0;
                         pes <= PES_IDLE;
                         pes_count <= 9'd0;
@@ -616,6 +620,9 @@ module ts_demux (
                     records_sent <= records_sent | pre_break | main_record;
                     counter <= next_counter;
                     counter_known <= next_counter_known;
+                    if ((kind == KIND_VIDEO) & post_commit) begin
+                        selection_data <= 1'b1;
+                    end
                     pes <= next_pes;
                     pes_count <= next_pes_count;
                     pes_size <= next_pes_size;
@@ -626,9 +633,12 @@ module ts_demux (
 
     // A passed packet of a PID that an open drain has left is marked with
     // the number of the newest drain, and the packetizer holds it until that
-    // drain has ended. Drains end in order, one drain_done each.
+    // drain has ended. Drains end in order, one drain_done each. A selection
+    // opens a drain only once a packet of it has committed records, since
+    // otherwise it has nothing in the chip to wait for.
     assign drains_full = &drain_valid;
-    assign drain_push = advance & consume & ~head_abort & head_first & selection_changed & selected_enable;
+    assign drain_opens = selected_enable & selection_data;
+    assign drain_push = advance & consume & ~head_abort & head_first & selection_changed & drain_opens;
 
     always @(*) begin
         for (drain_index = 0; drain_index < DRAINS; drain_index = drain_index + 1) begin
