@@ -83,6 +83,34 @@ toulon_chip_mend2_133,setup_slack_ns,0.070449
 toulon_chip_mend2_133,synth_cells,48493
 toulon_chip_mend2_133,timed_endpoints,62279
 toulon_chip_mend2_133,wire_length_um,2.88752e+06
+toulon_chip_mend3,bench_mb_cycles,217
+toulon_chip_mend3,cell_area_um2,1.08205e+06
+toulon_chip_mend3,core_area_um2,3.07624e+06
+toulon_chip_mend3,die_area_um2,6.12068e+06
+toulon_chip_mend3,excepted_endpoints,30044
+toulon_chip_mend3,exceptions,24
+toulon_chip_mend3,hold_slack_ns,0.080417
+toulon_chip_mend3,max_delays_ns,58.333
+toulon_chip_mend3,period_ns,8.333
+toulon_chip_mend3,power_mw,46.1174
+toulon_chip_mend3,setup_slack_ns,0.971458
+toulon_chip_mend3,synth_cells,49450
+toulon_chip_mend3,timed_endpoints,63210
+toulon_chip_mend3,wire_length_um,2.99121e+06
+toulon_chip_mend3_133,bench_mb_cycles,218
+toulon_chip_mend3_133,cell_area_um2,1.08205e+06
+toulon_chip_mend3_133,core_area_um2,3.07624e+06
+toulon_chip_mend3_133,die_area_um2,6.12068e+06
+toulon_chip_mend3_133,excepted_endpoints,30044
+toulon_chip_mend3_133,exceptions,24
+toulon_chip_mend3_133,hold_slack_ns,0.080417
+toulon_chip_mend3_133,max_delays_ns,57.5
+toulon_chip_mend3_133,period_ns,7.5
+toulon_chip_mend3_133,power_mw,50.9682
+toulon_chip_mend3_133,setup_slack_ns,0.138459
+toulon_chip_mend3_133,synth_cells,49450
+toulon_chip_mend3_133,timed_endpoints,63210
+toulon_chip_mend3_133,wire_length_um,2.99121e+06
 toulon_chip_mend_133,bench_mb_cycles,214
 toulon_chip_mend_133,cell_area_um2,899202
 toulon_chip_mend_133,core_area_um2,3.07624e+06
