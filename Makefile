@@ -163,11 +163,19 @@ bench-mend2-before:
 	    echo "bench-mend2-before: $$failed of $(words $(MEND2_TESTS)) tests failed on release 1.4"; exit 1; fi; \
 	echo "bench-mend2-before: all $(words $(MEND2_TESTS)) tests fail on release 1.4, as they must"
 
-# Release 1.6's tests, at both clocks from one build, must both fail on
-# release 1.5's RTL, the fault that they were written for.
-MEND3_TESTS = output_pid_drain:61 output_enable_drain:62
+# Release 1.6's tests, at both clocks from one build; output_pid_quick
+# runs here only, since it would double the pcr_pids run that the sign-off
+# bench repeats for every mutant. The two drain tests
+# and the two dense ones must fail on release 1.5's RTL, the fault that
+# they were written for; output_pid_quick must pass there. The dense tests
+# bring more packets of the PID left than release 1.6 holds, and stay out
+# of bench-mend3 while that limit stands: bench-mend3-open passes only
+# while both fail at both clocks, each on packets that did not come out.
+MEND3_TESTS = output_pid_drain:61 output_enable_drain:62 output_pid_quick:65
+MEND3_DENSE = output_pid_dense:63 output_enable_dense:64
+MEND3_BEFORE = output_pid_drain:61 output_enable_drain:62 $(MEND3_DENSE)
 
-.PHONY: bench-mend3 bench-mend3-before
+.PHONY: bench-mend3 bench-mend3-before bench-mend3-open
 bench-mend3:
 	DESIGN=mend3/toulon_chip_mend3.json OUT=build/bench_mend3 tb/run.sh \
 	    $(foreach test,$(MEND3_TESTS),$(call mend_run,$(test),1.6)) \
@@ -175,14 +183,27 @@ bench-mend3:
 
 bench-mend3-before:
 	@if DESIGN=mend2/toulon_chip_mend2.json OUT=build/bench_mend3_before \
-	    tb/run.sh $(foreach test,$(MEND3_TESTS),$(call mend_run,$(test),1.5)) \
-	    $(foreach test,$(MEND3_TESTS),$(call mend_run,$(test),1.5, $(MEND2_133))) \
+	    tb/run.sh $(foreach test,$(MEND3_BEFORE),$(call mend_run,$(test),1.5)) \
+	    $(foreach test,$(MEND3_BEFORE),$(call mend_run,$(test),1.5, $(MEND2_133))) \
 	    > build/bench_mend3_before.txt; then echo "bench-mend3-before: release 1.5 passed them all"; exit 1; fi
 	@cat build/bench_mend3_before.txt
 	@failed=$$(grep -c 'BENCH FAIL: [0-9]* errors in test ' build/bench_mend3_before.txt); \
-	if [ "$$failed" -ne $$(( 2 * $(words $(MEND3_TESTS)) )) ]; then \
-	    echo "bench-mend3-before: $$failed of $$(( 2 * $(words $(MEND3_TESTS)) )) runs failed on release 1.5"; exit 1; fi; \
-	echo "bench-mend3-before: all $$(( 2 * $(words $(MEND3_TESTS)) )) runs fail on release 1.5, as they must"
+	if [ "$$failed" -ne $$(( 2 * $(words $(MEND3_BEFORE)) )) ]; then \
+	    echo "bench-mend3-before: $$failed of $$(( 2 * $(words $(MEND3_BEFORE)) )) runs failed on release 1.5"; exit 1; fi; \
+	echo "bench-mend3-before: all $$(( 2 * $(words $(MEND3_BEFORE)) )) runs fail on release 1.5, as they must"
+
+bench-mend3-open:
+	@rm -f build/bench_mend3_open/run.*.log
+	@if DESIGN=mend3/toulon_chip_mend3.json OUT=build/bench_mend3_open \
+	    tb/run.sh $(foreach test,$(MEND3_DENSE),$(call mend_run,$(test),1.6)) \
+	    $(foreach test,$(MEND3_DENSE),$(call mend_run,$(test),1.6, $(MEND2_133))) \
+	    > build/bench_mend3_open.txt; then echo "bench-mend3-open: release 1.6 passed them all"; exit 1; fi
+	@cat build/bench_mend3_open.txt
+	@failed=$$(grep -c 'BENCH FAIL: [0-9]* errors in test ' build/bench_mend3_open.txt); \
+	held=$$(grep -l 'packets of PID 0x[0-9a-f]* passed behind write [0-9]* came out' build/bench_mend3_open/run.*.log 2>/dev/null | wc -l); \
+	if [ "$$failed" -ne $$(( 2 * $(words $(MEND3_DENSE)) )) ] || [ "$$held" -ne "$$failed" ]; then \
+	    echo "bench-mend3-open: $$failed of $$(( 2 * $(words $(MEND3_DENSE)) )) runs failed on release 1.6, $$held of them on packets of a PID left that did not come out"; exit 1; fi; \
+	echo "bench-mend3-open: all $$(( 2 * $(words $(MEND3_DENSE)) )) runs still fail on release 1.6, each on packets of a PID left that did not come out"
 
 # The workload figure counts only for a re-encoded row. A broken input, the
 # workload held behind an all-skip picture so that its slice is passed, must
@@ -198,25 +219,30 @@ workload_bad:
 	@echo "workload_bad: failed as it must, on SLICES_PASSED and without a figure"
 
 # continuous integration
-# Seven lanes run side by side: the sign-off bench of the newest RTL,
-# release 1.5's, at 133 MHz, the model and long-header runs with the design
+# Eight lanes run side by side: the sign-off bench of the newest RTL,
+# release 1.6's, at 133 MHz, the model and long-header runs with the design
 # checks of the configurations, and the flows of release 1.0, of the grade,
 # of the compact outline and of releases 1.4 and 1.5 with the checks on
 # their placed designs; the long tests of the mended faults follow the
-# flows, and the tests of release 1.5 on release 1.4 have a lane of their
-# own, so that no lane takes much longer than the bench. Every step runs,
+# flows, the tests of release 1.5 on release 1.4 have a lane of their own,
+# and release 1.6's flow and tests, on 1.6 and on 1.5, another, with its
+# listed misses after the flow of 1.0, so that no
+# lane takes much longer than the bench. Every step runs,
 # each prints its time, and the closing line counts them. The longer bench
 # runs on broken inputs, the letterbox and the random-start reset runs are
 # in make signoff.
 CI_LANE_BENCH = ci-bench
-CI_LANE_MODEL = ci-design-1-0 ci-design-1-1 ci-design-1-2 ci-design-1-3 ci-design-1-4 ci-design-1-5 eco1-rtl-check model-check \
+CI_LANE_MODEL = ci-design-1-0 ci-design-1-1 ci-design-1-2 ci-design-1-3 ci-design-1-4 ci-design-1-5 ci-design-1-6 eco1-rtl-check model-check \
 	bench-windows workload_bad bench-mend
-CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad compact_utilization_bad $(CI_EQUIVALENCE) ci-early bench-mend-before
+CI_LANE_FLOW = ci-flow check_floorplan check_floorplan_bad compact_utilization_bad $(CI_EQUIVALENCE) ci-early bench-mend-before \
+	bench-mend3-open
 CI_LANE_GRADE = ci-grade-flow ci-grade-early bench-mend2-zero
 CI_LANE_COMPACT = ci-compact-flow ci-compact-early bench-mend2-zero-133
 CI_LANE_MEND = ci-mend-flow ci-mend-early ci-mend2-flow ci-mend2-early bench-mend2-short
 CI_LANE_BEFORE = bench-mend2-before
-CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW) $(CI_LANE_GRADE) $(CI_LANE_COMPACT) $(CI_LANE_MEND) $(CI_LANE_BEFORE)
+CI_LANE_DRAIN = ci-mend3-flow ci-mend3-early bench-mend3 bench-mend3-before
+CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_MODEL) $(CI_LANE_FLOW) $(CI_LANE_GRADE) $(CI_LANE_COMPACT) $(CI_LANE_MEND) $(CI_LANE_BEFORE) \
+	$(CI_LANE_DRAIN)
 CI_LOGS = build/ci
 CI_FLOW_THREADS ?= 4
 CI_BENCH_JOBS ?= 8
@@ -240,6 +266,7 @@ ci:
 	( $(call ci_lane,compact,$(CI_LANE_COMPACT)) ) & \
 	( $(call ci_lane,mend,$(CI_LANE_MEND)) ) & \
 	( $(call ci_lane,before,$(CI_LANE_BEFORE)) ) & \
+	( $(call ci_lane,drain,$(CI_LANE_DRAIN)) ) & \
 	wait; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -380,7 +407,7 @@ layout_part = $(MEASURED) --label $(1) --summary $(MEASURE_DIR)/$(1).txt --outpu
 .PHONY: signoff-1-6 signoff-1-6-120 layout-1-6
 .PHONY: bench-extras own-checks release-digests measured_run_bad
 BENCH_EXTRAS = sequencer_bad bench-letterbox resets_random bench-mend bench-mend-before bench-mend2 bench-mend2-before \
-	bench-mend3 bench-mend3-before
+	bench-mend3 bench-mend3-before bench-mend3-open
 SIGNOFF_LOGS = build/signoff.log build/signoff_eco1.log build/signoff_133.log build/signoff_mend_133.log build/signoff_mend.log \
 	build/signoff_mend2_133.log build/signoff_mend2.log build/signoff_mend3_133.log build/signoff_mend3.log
 signoff:
@@ -476,7 +503,7 @@ measured_run_bad:
 # is updated.
 RELEASE_DIGESTS = runs/release_digests.txt
 release-digests:
-	python3 scripts/release_digests.py $(RELEASE_DIGESTS) --release 1.0 --release 1.1 --release 1.2 --release 1.4 --release 1.5
+	python3 scripts/release_digests.py $(RELEASE_DIGESTS) --release 1.0 --release 1.1 --release 1.2 --release 1.4 --release 1.5 --release 1.6
 
 own-checks:
 	@mkdir -p $(OWN_CHECKS_DIR)

@@ -29,10 +29,18 @@ class Case:
         self.beats, self.config = trt.load_case(directory)
         packets = check.packets_from_beats(check.read_hex(os.path.join(directory, 'in.hex')))
         _, self.source = check.parse_stream(packets, self.config.video_pid, strict=False)
-        self.streams = pid_streams(self.config)
-        ends = [first for first, _ in self.streams[1:]] + [len(packets)]
-        self.sources = [check.parse_stream(packets[first:end], pid, strict=False)[1]
-                        for (first, pid), end in zip(self.streams, ends)]
+        streams = pid_streams(self.config)
+        ends = [first for first, _ in streams[1:]] + [len(packets)]
+
+        # a PID left again before any packet of it arrives makes no output stream
+        self.streams = []
+        self.sources = []
+        for (first, pid), end in zip(streams, ends):
+            if first and not any((packet[1] & 0x1F) << 8 | packet[2] == pid
+                                 for packet, _ in packets[first:end]):
+                continue
+            self.streams.append((first, pid))
+            self.sources.append(check.parse_stream(packets[first:end], pid, strict=False)[1])
 
     def run(self):
         return trt.run(self.beats, self.config)

@@ -11,6 +11,7 @@
 
   logic [31:0] write_file [MAX_LINES];
   int write_count;
+  logic [12:0] case_video_pid;
   int write_left [$];
   int write_back [$];
   int write_out [$];
@@ -41,6 +42,7 @@
     write_time.delete();
     pid = video_pid;
     enabled = control[0];
+    case_video_pid = video_pid;
     for (int k = 0; k < write_count; k++) begin
       logic [12:0] next_pid;
       bit next_enabled;
@@ -64,6 +66,15 @@
       enabled = next_enabled;
     end
   endtask
+
+  // searched in the whole output, since a release that splits its rebuilt
+  // packets otherwise can throw the matching below out of step
+  function automatic bit came_out(input packet_t packet, input logic [PACKET_BYTES-1:0] mask);
+    foreach (monitor.packets[n])
+      if (same_packet(monitor.packets[n], packet, mask))
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Passed packets are matched per PID, so that packets of other PIDs may
   // overtake those of a PID left. A packet with payload that matches
@@ -141,6 +152,8 @@
       int late = 0;
       int first_late = -1;
       int need;
+      int sent = 0;
+      int arrived = 0;
       left = write_left[k];
       if (left < 0)
         continue;
@@ -148,6 +161,15 @@
       high = write_back[k] >= 0 ? write_field(write_back[k], WRITE_PASSED_AHEAD) : expected_pass.size();
       limit = write_back[k] >= 0 ? write_out[write_back[k]] : total;
       need = write_field(k, WRITE_VIDEO_AHEAD);
+      for (int p = low; p < high; p++)
+        if (int'(pid_of(expected_pass[p])) == left) begin
+          sent++;
+          if (came_out(expected_pass[p], pass_mask[p]))
+            arrived++;
+        end
+      if (arrived < sent)
+        fault($sformatf("%s: %0d of the %0d packets of PID 0x%03x passed behind write %0d came out",
+                        case_name, arrived, sent, left, k));
       for (int n = 0; n < total && first < 0; n++)
         if (passed_of[n] >= low && passed_of[n] < high && int'(pid_of(monitor.packets[n])) == left)
           first = n;
@@ -226,10 +248,7 @@
              case_name, total, next_video, expected_video.size(), rebuilt, faults);
   endtask
 
-  // Each write follows the last packet ahead of it by its core cycles, then
-  // waits for the output to be quiet as long as the case asks.
-  task automatic drain_run(input string name);
-    int played = 0;
+  task automatic start_writes(input string name);
     load_case(name);
     chip_reset(200.0);
     for (int i = 0; i < COUNTERS; i++)
@@ -241,7 +260,12 @@
       $display("%s: release %s, passed packets of a PID left wait for its rebuilt data", name, release_name);
     else
       $display("%s: release %s, passed packets of a PID left can overtake its rebuilt data", name, release_name);
+  endtask
 
+  // Each write follows the last packet ahead of it by its core cycles, then
+  // waits for the output to be quiet as long as the case asks.
+  task automatic play_writes(input string name);
+    int played = 0;
     for (int k = 0; k < write_count; k++) begin
       int packet;
       packet = write_field(k, WRITE_PACKET);
@@ -259,7 +283,104 @@
     play_span(played, 1 << 30);
     wait_for_output(expected_pass.size() + expected_video.size(), 1.0e6, 20.0e3);
 
+    // A release that splits the rebuilt packets otherwise can reach the
+    // count early, so the passed packets still on their way are awaited too.
+    wait_for_output(1 << 30, 100.0e3, 0.0);
+  endtask
+
+  task automatic drain_run(input string name);
+    start_writes(name);
+    play_writes(name);
     check_drain_outputs();
+    check_status();
+  endtask
+
+  function automatic bit came_in(input packet_t packet);
+    for (int i = 0; i + PACKET_BYTES <= beat_count; i++) begin
+      bit same;
+      if (!beat_file[i][8] || {beat_file[i+1][4:0], beat_file[i+2][7:0]} != pid_of(packet))
+        continue;
+      same = 1'b1;
+      for (int j = 0; j < PACKET_BYTES && same; j++)
+        same = beat_file[i+j][7:0] == byte_of(packet, j);
+      if (same)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Passed packets are matched in input order, since no PID left has any,
+  // and every other packet of a PID that was the video PID against the
+  // model. A packet that leaves as it came in, where the model rebuilds its
+  // PES packet, is counted apart for its PID.
+  task automatic check_quick_outputs;
+    int next_pass = 0;
+    int next_video = 0;
+    int rebuilt = 0;
+    int unchanged [int];
+    bit video_pids [int];
+    video_pids[int'(case_video_pid)] = 1'b1;
+    for (int k = 0; k < write_count; k++)
+      if (write_field(k, WRITE_REGISTER) == int'(REG_VIDEO_PID))
+        video_pids[write_field(k, WRITE_VALUE) & 32'h1FFF] = 1'b1;
+
+    for (int n = 0; n < monitor.packets.size(); n++) begin
+      packet_t packet;
+      int pid;
+      packet = monitor.packets[n];
+      pid = int'(pid_of(packet));
+      if (next_pass < expected_pass.size() && same_packet(packet, expected_pass[next_pass], pass_mask[next_pass])) begin
+        next_pass++;
+        continue;
+      end
+      if (!video_pids.exists(pid) || !has_payload(packet)) begin
+        if (next_pass < expected_pass.size())
+          report_difference("passed", next_pass, packet, expected_pass[next_pass], pass_mask[next_pass]);
+        else
+          fail($sformatf("%s: output packet %0d (PID 0x%03x) not expected", case_name, n, pid));
+        next_pass++;
+        continue;
+      end
+      if (next_video < expected_video.size() && same_packet(packet, expected_video[next_video], '0)) begin
+        next_video++;
+        continue;
+      end
+      if (came_in(packet)) begin
+        if (!unchanged.exists(pid)) begin
+          unchanged[pid] = 0;
+          fault($sformatf("%s: output packet %0d on PID 0x%03x left as it came in, where the model has rebuilt packet %0d",
+                          case_name, n, pid, next_video));
+        end
+        unchanged[pid]++;
+        continue;
+      end
+      rebuilt++;
+      if (rebuilt <= 3) begin
+        if (next_video < expected_video.size())
+          report_difference("video", next_video, packet, expected_video[next_video], '0);
+        else
+          fail($sformatf("%s: video packet %0d on PID 0x%03x not expected (only %0d)", case_name, next_video, pid, expected_video.size()));
+      end
+      next_video++;
+    end
+
+    foreach (unchanged[pid])
+      fail($sformatf("%s: %0d packets of PID 0x%03x left unchanged in all, but the model rebuilds every PES packet of the PID from its first packet after the write",
+                     case_name, unchanged[pid], pid));
+    if (rebuilt > 3)
+      fail($sformatf("%s: %0d rebuilt packets differ from the model in all", case_name, rebuilt));
+    if (next_video < expected_video.size())
+      fail($sformatf("%s: rebuilt packets from %0d on missing (%0d expected)", case_name, next_video, expected_video.size()));
+    if (next_pass < expected_pass.size())
+      fail($sformatf("%s: passed packets from %0d on missing (%0d expected)", case_name, next_pass, expected_pass.size()));
+    $display("%s: %0d passed and %0d rebuilt packets out, %0d rebuilt differing, %0d PIDs with packets left unchanged",
+             case_name, next_pass, next_video, rebuilt, unchanged.size());
+  endtask
+
+  task automatic quick_run(input string name);
+    start_writes(name);
+    play_writes(name);
+    check_quick_outputs();
     check_status();
   endtask
 
@@ -273,11 +394,31 @@
     drain_run("output_enable_drain");
   endtask
 
+  // More packets of the PID left arrive inside the drain than the chip can
+  // hold; each must still come out.
+  task automatic output_pid_dense;
+    watchdog_ns += 3.0e6;
+    drain_run("output_pid_dense");
+  endtask
+
+  task automatic output_enable_dense;
+    watchdog_ns += 4.0e6;
+    drain_run("output_enable_dense");
+  endtask
+
+  task automatic output_pid_quick;
+    watchdog_ns += 10.0e6;
+    quick_run("output_pid_quick");
+  endtask
+
   task automatic mend3_test(input string name, output bit found);
     found = 1'b1;
     case (name)
       "output_pid_drain": output_pid_drain();
       "output_enable_drain": output_enable_drain();
+      "output_pid_dense": output_pid_dense();
+      "output_enable_dense": output_enable_dense();
+      "output_pid_quick": output_pid_quick();
       default: found = 1'b0;
     endcase
   endtask
