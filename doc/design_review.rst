@@ -1271,3 +1271,100 @@ drop near 0.5% at the same current, Metal5 density near 55% against 60%,
 the clock entry through the northeast corner, the scan group counts within
 10%, which the RTL fixes, and ports and pin order frozen against release
 1.1.
+
+Review of the drain at a change of the video selection
+------------------------------------------------------
+
+The drain of release 1.6, which holds passed packets of a PID left by a
+change of VIDEO_PID or video_enable until the rebuilt data received
+before the change has left, was reviewed against the interface and the
+RTL by working the cases below through the first version of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The first version kept one drain and let a further change wait
+       until it had ended. In ``output_pid_late`` VIDEO_PID goes back to
+       0x101 1,500 cycles after a stream on 0x100, while the all-skip
+       picture of the stream on 0x101 before it is still re-encoded, so
+       the next stream on 0x101 was passed unchanged in part.
+     - serious
+     - Up to four drains are open at once, each numbered, and a held
+       packet carries the number of the newest. A change that would
+       open a fifth waits.
+     - bench run ``output_pid_late``; the four changes of
+       ``output_pid_drain``; a fifth open drain is not tested
+   * - H2
+     - A marked break record that arrives while the FIFO writer drops
+       records after an overflow is lost, so the parser never reports
+       the drain, the held packets wait for good and no later change can
+       take effect.
+     - serious
+     - The writer owes the mark until a break word is stored and puts it
+       on the break word that replaces the lost one.
+     - reasoning only; no case fills the input FIFO at a change
+   * - H3
+     - The first version completed the open rebuilt packet at the end of
+       a drain only when packets were held. A packet of the old PID whose
+       first byte arrives in the cycle in which the drain ends is held
+       after the decision and queued at once, ahead of the data in the
+       open packet.
+     - serious
+     - The open packet is completed at the end of every drain. The model
+       completes it at every marked break; every earlier case kept its
+       expected output.
+     - bench runs ``output_pid_drain`` and ``output_enable_drain``; the
+       cases written again and compared
+   * - H4
+     - Held packets take slots of the output buffer. With 20 of the 21
+       slots held, the rebuilt data that they wait for finds no packet
+       slot (a video packet needs two free) and the chip locks up.
+     - serious
+     - At most 16 packets are held; a further marked packet is discarded
+       and counted in OVERFLOWS.
+     - bench runs ``output_pid_dense`` and ``output_enable_dense`` reach
+       16 held packets; the rebuilt data drains and the next streams are
+       rebuilt
+   * - H5
+     - The parser went on with the next stream at once after the drain
+       report, so bytes of the new selection could reach the open packet
+       of the old PID before the packetizer had completed it.
+     - serious
+     - The parser waits for ``drain_done`` before it takes the next
+       record.
+     - bench run ``output_pid_drain`` (the next stream follows at once)
+   * - H6
+     - A change opened a drain whatever the selection left held in the
+       chip. VIDEO_PID written five or six times about 10 us apart after
+       a stream on 0x100 (0x101, 0x102 and on) opened drains for PIDs
+       that never carried a packet, filled the four, and the last writes
+       waited until 0x100 had drained, so the next stream on the last
+       PID was passed unchanged.
+     - serious
+     - A change opens a drain only once a packet of the selection left
+       has committed records to the input FIFO; the model marks the
+       break under the same rule.
+     - bench run ``output_pid_quick``
+   * - H7
+     - A PID left can send packets at the full input rate for as long as
+       its drain lasts. A drain lasts as long as re-encoding the data in
+       the chip at the change takes, 108,000 cycles for one all-skip
+       1280x720 slice, in which 129 packets (24 KB) can arrive at 27 MHz.
+       The output buffer holds 16 of them, and the two 512x64 memories
+       together hold about 43 packets, so no placement of the held
+       packets keeps every packet of every drain that the interface
+       allows. A 17th held packet is discarded and counted in
+       OVERFLOWS.
+     - serious
+     - open. A spill of further held packets into the input FIFO behind
+       the marked break (about 19 packets more) would cover the tested
+       streams of up to 32 packets, not the bound.
+     - bench runs ``output_pid_dense`` and ``output_enable_dense``, which
+       fail on release 1.6 (listed in the README)

@@ -186,8 +186,10 @@ Transport stream output
 Output packets are 188 bytes, each starting with ts_out_sync high on its
 0x47 byte. ts_out_valid is low between packets and whenever no packet is
 ready. A packet is never interrupted once it has started. Packets of every
-PID other than the video PID leave unchanged and in their input order.
-Video packets are rebuilt: each PES packet starts a TS packet with
+PID other than the video PID leave unchanged and in their input order,
+except that a packet of a PID whose rebuilt data is still in the chip
+waits for that data (see VIDEO_PID), and packets of other PIDs can then
+leave ahead of it. Video packets are rebuilt: each PES packet starts a TS packet with
 payload_unit_start_indicator 1, its PES_packet_length is 0, and the packet
 before it is completed with adaptation-field stuffing. The continuity
 counter of the video PID starts at 0 after reset and counts every output
@@ -210,11 +212,19 @@ Requests that meet
        a free slot and a write cycle. A packet enters the output queue
        when its last byte is written, so passed and video packets leave in
        the order in which they were completed. The order between a passed
-       packet and a video packet is therefore free; the order within the
-       passed packets and within the video packets is fixed.
+       packet and a video packet of another PID is therefore free; the
+       order within the video packets and within the passed packets of one
+       PID is fixed, and so is the order within the passed packets except
+       for packets held at a change of VIDEO_PID or video_enable.
    * - Output buffer full
      - A passed packet that finds no free slot is discarded and counted as
        an overflow. Video packets wait.
+   * - Passed packet of a PID left by a change, and the rebuilt data of
+       that PID received before the change
+     - The passed packet waits in its slot until that data has been
+       re-encoded, completed and queued, and leaves after it. Up to 16
+       packets wait; a packet that finds 16 waiting is discarded and
+       counted as an overflow.
    * - Input FIFO full
      - The video record that does not fit is discarded, a break follows
        as soon as a word is free, and the overflow is counted.
@@ -284,9 +294,10 @@ Registers are 32 bits wide. Bits not listed read 0.
      - RW
      - 0x00000003
      - [0] video_enable: rebuild the video PID (0 passes it unchanged).
-       When it goes to 0, a partly filled rebuilt packet is completed with
-       stuffing and leaves ahead of the first packet of the video PID that
-       passes unchanged.
+       When it goes to 0, the rebuilt data of the video PID received before
+       is re-encoded, its last packet is completed with stuffing, and all
+       of it leaves ahead of the first packet of that PID that passes
+       unchanged after the change.
        [1] skip_enable: convert coded macroblocks to P_Skip. [8] core soft
        reset, held while 1. [9] ts_in soft reset, held while 1.
        [13:12] backlog_margin: video packets added to the backlog test
@@ -299,9 +310,12 @@ Registers are 32 bits wide. Bits not listed read 0.
      - 0x00000100
      - [12:0] PID of the video stream, read at each input packet. Each
        output PES packet keeps the PID in force when its header arrived.
-       Packets of the old PID that arrive while the chip still holds more
-       of the old stream than one open packet can leave ahead of that
-       data.
+       After a change, the rebuilt data of the old PID received before it
+       is completed with stuffing and leaves ahead of the first packet of
+       the old PID that passes unchanged after the change. Up to four
+       changes away from an enabled video PID that has carried a packet can
+       await its data at once; a further such change takes effect at the
+       first packet after the data of the oldest has left.
    * - 0x03
      - SKIP_DISTANCE
      - RW
@@ -395,9 +409,10 @@ Registers are 32 bits wide. Bits not listed read 0.
    * - 0x1B
      - OVERFLOWS
      - one for each video packet that loses records to a full input FIFO,
-       and one for each passed packet that finds no free slot; packets
-       that arrive while the break waits for a free word are lost under
-       the same count
+       and one for each passed packet that finds no free slot or finds 16
+       packets waiting for the rebuilt data of their PID; packets that
+       arrive while the break waits for a free word are lost under the same
+       count
    * - 0x1C
      - SLICES_PASSED
      - slices that would have been re-encoded and were passed byte for

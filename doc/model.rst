@@ -451,11 +451,13 @@ that every earlier packet is flushed by its PES header and the closing
 unit itself leaves nothing complete.
 
 The model gives the passed and the rebuilt packets as two sequences, not
-their order between each other. After a VIDEO_PID change the chip holds a
-passed packet of the old PID only behind the rebuilt packet that is open
-when it ends, so the packets of that PID stay in order only if none of
-them passes while the video path still holds more of the old PID's data.
-The other registers are modelled as constant for the whole stream.
+their order between each other. At a marked break, the break of a change
+of VIDEO_PID or video_enable that leaves a selection with video enabled
+after a packet of it has committed records, it completes the open rebuilt packet once every earlier unit has been
+encoded, as the chip does at the end of a drain. It applies each change
+at its packet, so a case may not keep more than four such changes
+awaiting their data at once, which the chip would defer. The other
+registers are modelled as constant for the whole stream.
 
 Case files
 ----------
@@ -485,6 +487,16 @@ arrival.hex       only in cases that depend on arrival: the bench's mode, its
 control.hex       only in cases with a schedule: for each CONTROL write, the
                   input packet ahead of which it is made, its value, and the
                   number of video packets that hold input from before it
+pid.hex           only in the VIDEO_PID cases of release 1.5: for each write,
+                  the packet ahead of which it is made, its value, the core
+                  cycles after the last beat (FFFFFFFF once the output is
+                  quiet) and the idle ts_in_clk cycles ahead of the next
+                  packet
+writes.hex        only in the drain cases: for each write of VIDEO_PID or
+                  CONTROL, the packet ahead of which it is made, register,
+                  value, core cycles after the last beat, quiet output
+                  cycles awaited before it, and the rebuilt and the passed
+                  packets that hold input from ahead of it
 ================  ==========================================================
 
 ===================  ===========================================================================
@@ -597,6 +609,24 @@ output_pid_window    streams that take turns on PIDs 0x100 and 0x101 with packet
                      left passed between theirs, each opened by an IDR picture whose PES
                      header of 196 bytes ends in its second packet, and the passed packet
                      behind it after 0 to 23 idle ts_in_clk cycles
+output_pid_drain     streams that take turns on PIDs 0x100 and 0x101 and end with an all-skip
+                     picture and a closing unit, VIDEO_PID written 0 to 20,000 core cycles
+                     after the last packet, and about one packet in five of the next stream a
+                     passed packet of the PID left, some with payload_unit_start_indicator 1
+output_enable_drain  streams on PID 0x100 that end in the same way, video_enable cleared 0 to
+                     20,000 core cycles after the last packet, 3 to 6 passed packets of PID
+                     0x100, and video_enable set again once the output has been quiet for
+                     60,000 core cycles
+output_pid_dense     streams that take turns on PIDs 0x100 and 0x101 and end with two or three
+                     all-skip pictures and a closing unit, VIDEO_PID written right after the last
+                     packet with 35,000 to 61,000 core cycles of re-encoding left, and 20 to 32
+                     packets of the PID left back to back behind it, more than the chip can hold
+output_enable_dense  streams on PID 0x100 that end in the same way, video_enable cleared right
+                     after the last packet, 20 to 32 packets of PID 0x100 back to back, and
+                     video_enable set again once the output has been quiet for 60,000 core cycles
+output_pid_quick     streams on PID 0x100 that end in the same way, VIDEO_PID written four to six
+                     times about 10 us apart with a null packet behind each, and a stream of three
+                     pictures of 2x1 to 5x3 macroblocks on the last PID within 0.3 ms
 ===================  ===========================================================================
 
 The bench plays a case's packets in bursts at 27 MHz unless its
@@ -639,7 +669,8 @@ expected
 
 A case whose schedule changes VIDEO_PID is checked stream by stream. The
 output is cut where its PID changes and the input at the packets of the
-schedule. The parse check then also requires the PIDs in the order of the
+schedule, leaving out a PID that is left again before any packet of it
+arrives. The parse check then also requires the PIDs in the order of the
 schedule and one continuity counter that runs on across each change, the
 vectors check joins the streams in order, and the rules check compares each
 output stream with its own input stream.

@@ -3,13 +3,16 @@ Toulon-TRT release notes
 
 Toulon-TRT is a single-program H.264 transrater chip in IHP SG13G2. It
 passes every PID of one MPEG-2 transport stream but one video PID, whose
-rate it lowers, and its core runs at 120 MHz. Five releases have been
+rate it lowers, and its core runs at 120 MHz. Six releases have been
 signed off. Release 1.0 is the chip itself, release 1.1 adds the backlog
 margin (CONTROL[13:12]) as a functional ECO on the routed 1.0 database,
 release 1.2 is a 133 MHz grade of release 1.1 in a layout of its own,
 release 1.4 mends ten faults of the parser, the syntax decoder and the TS
-output in a new layout that serves both clocks, and release 1.5 mends
-three faults of release 1.4 in a new layout that serves both clocks.
+output in a new layout that serves both clocks, release 1.5 mends
+three faults of release 1.4 in a new layout that serves both clocks, and
+release 1.6 holds the passed packets of a PID left by a change of the
+video selection behind that PID's rebuilt data, in a new layout that
+serves both clocks.
 
 Each release was signed off twice on the same build, first by a
 sign-off run whose figures stand in the sign-off table and then by a
@@ -39,6 +42,14 @@ in the run table, and the record of each run gives its reports.
    * - 1.4
      - ``make mend`` at a49afc6
      - ``release_1_4``, 31 passed at each clock
+     - not run
+   * - 1.5
+     - ``make mend2`` at 92a1286
+     - ``release_1_5``, 31 passed at each clock
+     - not run
+   * - 1.6
+     - ``make mend3`` at 9c27dc0
+     - ``release_1_6``, 31 passed at each clock
      - not run
 
 Release 1.0
@@ -422,9 +433,41 @@ steps with its pinout, pad ring and outline, and signed off at 133 and at
 18% of standard-cell area, and utilization rises from 54.0% to 59.2%.
 Each fault has a test that fails on release 1.4 and passes on release 1.5
 (record ``release_1_5``). A VIDEO_PID change is now exact for the PID of
-every PES packet. Packets of the old PID that arrive while the chip still
-holds more of the old stream than one open packet can still leave ahead
-of that data.
+every PES packet.
+
+Release 1.6
+-----------
+
+Release 1.6 mends one fault of release 1.5. When VIDEO_PID changed or
+video_enable went to 0 while the chip still held rebuilt data of the old
+PID in the input FIFO, the parser or the encoder, a passed packet of the
+old PID waited only behind the open output packet. That packet was
+completed with stuffing, the passed packets left, and the rest of the old
+data followed them, in a packet with payload_unit_start_indicator 0 or in
+a PES packet of its own. A change away from a selection that has carried
+a packet now opens a drain. The demux marks its break and every passed
+packet of the PID left, the parser reports the break once the encoder has
+emptied and waits, and the packetizer completes and queues the open
+packet before it lets the held packets go (Toulon-TRT units, Drains). The
+one-packet wait of releases 1.4 and 1.5 is gone. Up to four drains can be
+open, a change that would open a fifth waits for the oldest, and up to 16
+packets are held. A PID left that sends more than 16 packets while its
+data drains loses the rest, counted in OVERFLOWS; this stays open (Design
+review, row H7). The mended modules (demux, parser, packetizer, core and
+FIFO writer) are copies of their own in ``mend3/rtl/``, named by
+``mend3/toulon_chip_mend3_133.json`` and ``mend3/toulon_chip_mend3.json``.
+
+The layout is new, made once by ``make mend3`` with release 1.5's
+settings on the grade's core of 58 steps with its pinout, pad ring and
+outline, and signed off at 133 and at 120 MHz
+(``signoff/toulon_chip_mend3_133.toml``, ``signoff/toulon_chip_mend3.toml``).
+The drain adds 957 cells to synthesis (49,450) and 217 flops. The tests
+``output_pid_drain`` and ``output_enable_drain`` fail on release 1.5 and
+pass on release 1.6 at both clocks, and ``output_pid_quick`` passes on
+both (``make bench-mend3-before``, ``make bench-mend3``). Release 1.6 runs
+the first two in its sign-off runs. ``output_pid_dense`` and
+``output_enable_dense`` fail on both releases, and ``make bench-mend3-open``
+passes only while they do (record ``release_1_6``).
 
 Release rebuilds and digests
 ----------------------------
@@ -528,9 +571,9 @@ never re-encoded, so its rate falls by picture drops alone.
 Continuous integration
 ----------------------
 
-``make ci`` runs seven lanes side by side. The first runs the sign-off
-bench of the newest RTL (release 1.5's) at the grade's 7.5 ns with
-coverage and mutants. The second runs the design checks of 1.0 to 1.5,
+``make ci`` runs eight lanes side by side. The first runs the sign-off
+bench of the newest RTL (release 1.6's) at the grade's 7.5 ns with
+coverage and mutants. The second runs the design checks of 1.0 to 1.6,
 the check that the patched copies are ``rtl/`` with ``eco/eco1.patch``,
 the model's self-tests with both case sets regenerated and compared, the
 long-header run at windows 48 and 64, the workload's failure on a
@@ -539,12 +582,15 @@ The third runs synthesis and the 1.0 flow through placement, with the
 checks on the placed design, the floorplan check and its failure on
 broken layouts, the equivalence proof of the placed, scan-stitched
 netlist and the early sign-off, then the tests of release 1.4 on release
-1.1, which must fail. The fourth, fifth and sixth run the flows of the
+1.1, which must fail, and the listed misses of release 1.6
+(``make bench-mend3-open``). The fourth, fifth and sixth run the flows of the
 grade, of the compact outline and of releases 1.4 and 1.5 through
 placement with their placed checks and early sign-off, each followed by
 a part of release 1.5's long tests (``make bench-mend2`` in three
 parts). The seventh runs the tests of release 1.5 on release 1.4, which
-must fail. The benches of 1.0 and 1.1 at 120 MHz, the sequencer's broken
+must fail. The eighth runs the flow of release 1.6 through placement
+with its placed checks and early sign-off, its tests at both clocks and
+its drain and dense tests on release 1.5, which must fail. The benches of 1.0 and 1.1 at 120 MHz, the sequencer's broken
 input, the letterbox at settings 0 and 1 at both clocks and the reset
 runs from random starts run in ``make signoff``, not in CI.
 
@@ -578,8 +624,12 @@ runs from random starts run in ``make signoff``, not in CI.
      - 31 in seven lanes
      - 18.3 minutes, on an idle machine (``ci: 31 passed, 0 failed in
        1098 s``, record ``ci_rehearsal``)
+   * - 063b390
+     - 37 in eight lanes
+     - 31.3 minutes, on an idle machine (``ci: 37 passed, 0 failed in
+       1876 s``, record ``ci_rehearsal``), every lane over 21 minutes
 
-The target is about 20 minutes and is met at 90404f6. The sign-off bench
+The target is about 20 minutes, met at 90404f6 and not at 063b390. The sign-off bench
 lane, which set the time up to release 1.4, takes 911 s since the
 testbench builds in minutes; the longest lane is the tests of release 1.5
 on release 1.4.

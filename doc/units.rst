@@ -53,11 +53,14 @@ stream                          from, to                    payload
 ==============================  ==========================  =========================================
 ``in_byte``                     ts_input, ts_demux          data[7:0], first, last, err, abort (no ready)
 ``es_rec``                      ts_demux, nal_parser        tag[1:0], data[7:0]
-``pass_byte``                   ts_demux, ts_packetizer     data[7:0], first, pcr_only (no ready)
+``pass_byte``                   ts_demux, ts_packetizer     data[7:0], first, pcr_only, hold, drain[2:0]
+                                                            (no ready)
 ``token``                       syntax_decoder, coef banks  32-bit token words, written to the SRAM
 ``mvreq_in`` request, done      syntax_decoder, mv_pred.    partition, ref_idx, mvd
 ``mvreq_out`` request, answer   cavlc_encoder, mv_pred.     partition, ref_idx, skip test
 ``es_out``                      cavlc_encoder, packetizer   tag[1:0], data[7:0]
+``drained``, ``drain_done``     nal_parser, packetizer      one-cycle pulses; ``drain_done`` also
+                                                            goes to ts_demux
 ==============================  ==========================  =========================================
 
 ``in_byte``
@@ -80,8 +83,12 @@ stream                          from, to                    payload
   follows it. Its bytes 4 and 5 (PES_packet_length, counting from 0) carry
   the PID of the packet that began the header instead, as {3'b000,
   PID[12:8]} and PID[7:0].
-  tag 2: discontinuity (data ignored). Sent when a video packet is lost
-  (transport error flag, ``err``, continuity gap or a full FIFO).
+  tag 2: discontinuity. Sent when a video packet is lost (transport error
+  flag, ``err``, continuity gap or a full FIFO) and at a change of the video
+  selection. data[0] = 1 marks the break of a change that opens a drain
+  (below). The FIFO word
+  of a marked break carries 0x01 in every byte; when a marked break is
+  lost to a full FIFO, the break word that replaces it is marked.
   tag 3: packet boundary. data[0] = 1 commits the records of the packet
   (the writer closes its open word and the reader may see them), 0 discards
   them.
@@ -90,7 +97,10 @@ stream                          from, to                    payload
   Bytes of a packet that leaves unchanged, or of an adaptation-only packet
   built from a video packet that carries a PCR (``pcr_only`` set on all its
   bytes; the packetizer writes the video continuity counter into it).
-  Bursts of 188 bytes at one byte a cycle at most.
+  Bursts of 188 bytes at one byte a cycle at most. ``hold`` marks a packet
+  whose PID is that of an open drain, and ``drain`` gives the number of the
+  newest open drain, modulo 8. The packetizer reads both with the first
+  byte.
 
 ``es_out``
   tag 0: output elementary-stream byte. tag 1: PES header byte (the
@@ -98,13 +108,31 @@ stream                          from, to                    payload
   byte, takes the packet's PID from header bytes 4 and 5, and zeroes
   PES_packet_length). Tags 2 and 3 are not used. A partly
   filled video packet is completed with adaptation-field stuffing and
-  leaves when the next PES header arrives, or when the last byte of a
-  packet of its PID arrives on ``pass_byte``, as after video processing is
-  switched off or VIDEO_PID is changed. It then leaves ahead of that
-  packet. A passed packet that ends before a new PES packet has its PID
-  waits until header byte 5 has been taken, and is then judged against
-  that PID. An adaptation-only packet built from a video packet with a PCR
-  does not complete it.
+  leaves when the next PES header arrives or when a drain ends.
+
+Drains
+  A change of VIDEO_PID or video_enable that leaves a selection with video
+  enabled opens a drain, once a packet of that selection has committed
+  records to the input FIFO; a selection that never carried a packet has
+  nothing in the chip to wait for. The demux keeps the PID left in a list of four
+  open drains, numbers the drain modulo 8, and sends the marked break.
+  Every passed packet whose PID is in the list goes to the packetizer with
+  ``hold`` set and the number of the newest open drain. The parser takes
+  the marked break like any other, then waits until every earlier unit has
+  left the encoder (``idle`` high, no coefficient write and no token
+  pending, for four cycles in a row), pulses ``drained`` and stops until
+  ``drain_done``. The packetizer takes the byte that it still holds, if
+  any, completes and queues the open video packet, and counts the drain as
+  ended. It then queues, in order, every held packet whose drain has ended
+  and pulses ``drain_done``, which takes the oldest drain off the demux's
+  list and lets the parser go on. A held packet that is completed later,
+  after its drain has ended, is queued at once. The parser waits, so no
+  byte received after the break can reach the packetizer while it drains.
+  With four drains open, a change that would open a fifth waits: the demux
+  keeps its selection until the oldest drain has ended. The packetizer holds up to 16
+  packets; a marked packet that finds 16 held is discarded and counted as
+  an overflow, because more would leave the rebuilt data too few of the 21
+  slots to drain.
 
 Signal names
 ------------
@@ -167,8 +195,9 @@ u_es_in (512 x 64, owner nal_parser, writer ts_demux)
 u_out_buf (512 x 64, owner ts_packetizer)
   21 packet slots of 24 words at word address ``24 * slot``. Bytes are big
   endian in a word (first byte in 63:56); a packet fills 23.5 words. A slot
-  enters the output queue when its last byte is written, so packets leave
-  in the order in which they were completed.
+  enters the output queue when its last byte is written, or a held packet
+  when its drain has ended, so packets leave in the order in which they
+  were queued.
 
 u_mv_in, u_mv_out (512 x 32, owner mv_predictor)
   Bottom-edge vectors of the macroblock row above. Address
@@ -397,7 +426,8 @@ Rate-control interface
 Transport rules
   Packets of the video PID are rebuilt when video processing is enabled;
   every other packet, null packets included, leaves unchanged in arrival
-  order. A video packet whose adaptation field carries a PCR is turned into
+  order, apart from packets held behind the rebuilt data of their PID
+  (below). A video packet whose adaptation field carries a PCR is turned into
   an adaptation-only packet (adaptation_field_control 2, the original
   adaptation field copied, then 0xFF stuffing to 183 bytes), which leaves on
   the passed path with the continuity counter of the last video packet
@@ -411,6 +441,7 @@ Transport rules
   stuffing byte). VIDEO_PID and the enable bit are read at each packet
   start; a change sends a break. An output PES packet keeps the PID of the
   input packet that began its header, which travels in the header's
-  PES_packet_length bytes. A rebuilt video packet left open by the change
-  is completed and leaves ahead of the first packet of its PID that passes
-  unchanged.
+  PES_packet_length bytes. At a change that opens a drain, the rebuilt data of that PID received before the change is
+  completed and queued ahead of the first packet of the PID that passes
+  unchanged after it (Drains). Packets of other PIDs can leave ahead of
+  such a held packet.

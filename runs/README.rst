@@ -55,6 +55,7 @@ make_signoff, 60819c1      all three, pass   +0.087    0.000      +0.106  n/a   
 ci_rehearsal               CI, 55.4 min      n/a       n/a        n/a     n/a       n/a    n/a
 ci_rehearsal, 9c81a13      CI, 67.5 min      n/a       n/a        n/a     n/a       n/a    n/a
 ci_rehearsal, 90404f6      CI, 18.3 min      n/a       n/a        n/a     n/a       n/a    n/a
+ci_rehearsal, 063b390      CI, 31.3 min      n/a       n/a        n/a     n/a       n/a    n/a
 skipped_tail               bench, 1.1, 1.4   n/a       n/a        n/a     n/a       n/a    n/a
 release_1_4, layout        1.4, routed       +0.098    0.000      +0.122  n/a       0      n/a
 release_1_4, sign-off 133  sign-off 1.4      +0.094    0.000      +0.120  n/a       0      899,202
@@ -69,4 +70,8 @@ signoff_tb_1_5, 1.1        sign-off 1.1      +0.546    0.000      +0.117  n/a   
 signoff_tb_1_5, 1.4 133    sign-off 1.4      +0.094    0.000      +0.120  n/a       0      899,202
 signoff_tb_1_5, 1.4 120    sign-off 1.4      +0.927    0.000      +0.120  n/a       0      899,202
 signoff_tb_1_5, 1.2        stopped, 30 pass  n/a       n/a        n/a     n/a       n/a    n/a
+release_1_6, c3a9a09       sign-off 1.6      +0.120    0.000      +0.104  n/a       0      1,082,120
+release_1_6, layout        1.6, routed       +0.135    0.000      +0.112  2 edges   0      1,081,266
+release_1_6, sign-off 133  sign-off 1.6      +0.138    0.000      +0.080  n/a       0      1,082,050
+release_1_6, sign-off 120  sign-off 1.6      +0.971    0.000      +0.080  n/a       0      1,082,050
 =========================  ================  ========  =========  ======  ========  =====  ==========

@@ -79,3 +79,17 @@ each sit in an initial block of their own since release 1.5, and the
 sign-off command's bench build takes minutes instead of 13.5. The longest
 lane is now the tests of release 1.5 on the RTL of release 1.4, whose
 parser_zero_65k run took 659 s of it.
+
+Rehearsal of 063b390
+--------------------
+
+Release 1.6 adds an eighth lane (its flow, early sign-off, its tests and
+their failures on release 1.5) and the listed misses of 1.6 to the flow
+lane. A clean clone of 063b390, with an empty HOME and ``CI=true`` on an
+otherwise idle machine, ended ``ci: 37 passed, 0 failed in 1876 s``. The
+target of about 20 minutes was not met. Every lane took 1,317 to 1,876 s,
+the eight sharing 15 cores, against 553 to 1,098 s for seven lanes at
+90404f6; the sign-off bench went from 911 to 1,813 s. Step times of the
+drain lane: ci-mend3-flow 131 s, ci-mend3-early 196 s, bench-mend3 834 s,
+bench-mend3-before 715 s. bench-mend3-open took 527 s in the flow lane.
+No step was moved or cut to meet the target.
